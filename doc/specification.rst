@@ -1,0 +1,811 @@
+======================
+Kerry-CE Specification
+======================
+
+Design
+======
+
+Kerry-CE (``kerry_ce``) is the SLDC compression encoder of the LTO drive
+controller. It takes record data from the host DMA buffer on a 32-bit
+AXI4-Stream, finds matches in a 1 KB history with four byte lanes, and sends an
+ECMA-321 SLDC stream to the formatter on a 64-bit AXI4-Stream. It is one flat
+block in IHP SG13G2, clocked at 115 MHz (``core_clk``, 8.695 ns), with 16 SRAM
+macros and about 30,000 standard cells. A register port on a separate clock
+(``reg_clk``, 50 MHz) holds the mode, the fallback thresholds and the counters.
+The ports, the registers and the reset behaviour are specified in the Kerry-CE
+Interface.
+
+The kept bytes of each input beat are packed and cut into groups of four. A
+group moves down a pipeline one stage per cycle, and lane k handles the group's
+k-th byte. Each lane hashes three bytes, looks the hash up in a head table that
+holds the newest position for each hash, and takes a second, older candidate
+from a link table. Four verification channels, one per lane, compare candidate
+bytes against the input in a copy of the history per lane. A greedy selector
+turns the resulting lengths into literals and matches, and a bit packer codes
+them, adds the control symbols, and falls back to raw coding when the data
+does not compress.
+
+The compare width is the parameter ``COMPARE_BYTES`` (W). It is 8 by default
+and legal from 6 to 9. The window of a group is ``WIN = W + 3`` bytes from the
+group's first position, which is what lane 3 needs for a W-byte compare.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Unit
+     - Module (instance)
+     - Function
+   * - input
+     - ``kce_input`` (``u_input``)
+     - input register, tkeep packing, group former, window, position counter,
+       register requests at record boundaries, bubbles
+   * - hash
+     - ``kce_hash`` (``u_hash``)
+     - four 11-bit hashes from the group's window
+   * - head
+     - ``kce_head`` (``u_head``)
+     - read grants, head write queues with drains, clear pass, scrubber, the
+       four head banks
+   * - chain
+     - ``kce_chain`` (``u_chain``)
+     - chain-update loop: first candidate, validity, head and link write data,
+       link read address
+   * - link
+     - ``kce_link`` (``u_link``)
+     - four link tables, second candidate and its validity
+   * - history
+     - ``kce_history`` (``u_history``)
+     - per-lane write buffers and lookahead bytes, copy assignment, the eight
+       history banks
+   * - compare
+     - ``kce_compare`` (``u_compare_0`` to ``u_compare_3``)
+     - W-byte compare, cut at the record end
+   * - select
+     - ``kce_select`` (``u_select``)
+     - greedy parse into literals and matches of 2 to 271 bytes
+   * - pack
+     - ``kce_pack`` (``u_pack``)
+     - SLDC coding, control symbols, scheme fallback, output stream
+   * - registers
+     - ``kce_regs`` (``u_regs``), ``kce_reg_port`` (``u_reg_port``)
+     - register file and counters in the core domain, request and acknowledge
+       crossing from ``reg_clk``
+   * - wrappers
+     - ``kce_sram_head``, ``kce_sram_link``, ``kce_sram_history``,
+       ``kce_clock_gate``, ``kce_sync``, ``kce_reset_sync``
+     - SRAM macros, clock gates and synchronizers
+
+Pipeline
+========
+
+Stage Sn holds a group after edge n. Each stage holds one group or an empty
+token. Edge 1 is the group's entry into S1.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Contents and work
+   * - S0
+     - Group register in ``kce_input``: bytes, the WIN-byte window, count, and
+       the number of window bytes inside the record (saturating at WIN).
+       ``kce_hash`` computes the four hashes from S0 without a register.
+   * - S1
+     - Token and hashes registered. Read grants, head bank addresses, queue
+       drains. A group enters S1 only when its window is complete, that is
+       when WIN bytes are present or the record ends inside the window.
+   * - S2
+     - Head banks sample the reads.
+   * - S3
+     - Head read data registered. The chain-update loop runs in this cycle and
+       gives the first candidate, the link write data and the link read
+       address.
+   * - S4
+     - Head queue insertion and link writes (port A) sampled. Link read
+       (port B) sampled.
+   * - S5
+     - Link data registered. Second-candidate validity, copy assignment,
+       history addresses driven.
+   * - S6
+     - History banks sample the reads.
+   * - S7
+     - History read data registered with no logic before the register. The
+       compare runs in this cycle.
+   * - S8
+     - Lengths registered. Greedy selection runs in this cycle.
+   * - S9
+     - Symbols registered at the packer input.
+
+The input buffer and S0 are updated at the edge that accepts a beat, so a
+group whose window is completed by a beat accepted at edge n can enter S1 at edge n + 1.
+
+Three conditions stop a group. When the packer cannot take more symbols it
+drops ``advance``, a register output. While ``advance`` is 0 all stages from
+S1 to S9 hold, no SRAM read is issued, and head drains and scrub writes do
+not run. When the head queues of some bank might not hold the writes of the
+group in S1, ``s1_hold`` keeps that group in S1 for the cycle. S2 then receives
+an empty token, no read is issued for the held group, and both ports of all four
+head banks drain. When the history write buffers or the scrubber need a free
+slot, ``kce_input`` withholds the S0 to S1 transfer for one cycle, which sends
+an empty token (a bubble) down the pipeline. Each such cycle is counted in the
+BUBBLES register. Output back-pressure is the only reason for an accepted
+group to wait after S1.
+
+Memories
+========
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Organization and use
+   * - 4 head banks, ``u_head.u_bank_0`` to ``u_bank_3``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 402.61 x 219.77
+     - bank = hash[1:0], address = hash[10:2]. Both ports read or write as
+       granted.
+   * - 4 link tables, ``u_link.u_table_0`` to ``u_table_3``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 419.95 x 136.97
+     - table = position mod 4, address = position[9:2]. Port A writes, port B
+       reads.
+   * - 8 history banks, ``u_history.u_bank_<lane>_even`` and ``_odd``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - one copy of the 1 KB history per lane. Word = position[9:3], bank =
+       position[3], row = position[9:4].
+
+The macro inside each wrapper is named ``u_sram``. Each macro registers its
+read data internally, so the data are valid after the sampling edge. The slow
+corner clock-to-output is 6.36 ns (head), 5.14 ns (link) and 5.22 ns
+(history). Read data must therefore go straight into a flop placed at the
+macro's pin edge, with no logic in front of it. In the wrappers the ``*_DLY``
+pins are tied to 1, the BIST inputs to 0 and the bit masks to all ones, and
+the memory enables are forced low while ``scan_en`` is high. The two-port
+wrappers carry an assertion that fails when one port reads and the other
+writes the same address at the same edge, because the macro gives no defined
+result for that case. All pins of a macro lie on one long edge on Metal2, and
+the macros block Metal1 to Metal4.
+
+Output rules
+============
+
+The output stream is a function of the input bytes, the record ends, the
+register settings, and the record boundaries at which register requests take
+effect. It never depends on bubbles, holds, stalls, back-pressure or the
+start contents of the SRAMs. The reference model, the RTL and the testbench
+follow the rules R1 to R16 below exactly. All position arithmetic is modulo
+65,536.
+
+Positions and groups
+--------------------
+
+**R1 Positions.** Every kept input byte is given a 16-bit position. Positions
+count from 0 after a core reset and wrap. The bytes of a beat are those whose
+tkeep bit is set, taken in increasing byte-lane order, with byte i on
+``s_axis_tdata[8i+7:8i]``. Any tkeep pattern is legal, including 4'b0000 (a
+beat without bytes). A record ends with the beat that carries tlast, even if
+that beat has no bytes.
+
+**R2 Groups.** A record's bytes are cut into groups of four consecutive bytes,
+starting at the record's first byte, so the last group of a record can hold one
+to three bytes. Lane k handles byte k of its group. An empty record (tlast with
+no byte since the previous record end) is a group of zero bytes that still ends
+a record.
+
+Hash and head table
+-------------------
+
+**R3 Hash.** A position p whose bytes b0 = b[p], b1 = b[p+1] and b2 = b[p+2] all
+lie in its record has the hash
+``h = ((b0 << 3) ^ (b1 << 1) ^ b2 ^ (b0 >> 5)) & 11'h7FF``,
+in which ``b0 << 3`` occupies bits 10 to 3. The bank is h[1:0] and the index is
+h[10:2]. A position whose three bytes are not all in its record has no hash. It
+is neither looked up nor inserted and has no candidates.
+
+**R4 Table.** T[h] is the newest inserted position with hash h over all earlier
+groups since the core reset. All positions that have a hash are inserted. No
+insertion is ever lost, so the head queues stall the pipeline instead of
+dropping an entry. After a core reset the table is empty, because the clear
+pass writes a stale marker into all entries. A history reset does not empty
+the table.
+
+**R5 Grants.** For each group and bank, the distinct hashes of the group's lanes
+that fall into that bank are ordered by the lowest lane that carries each. The
+first two are granted. A lane whose hash is granted is granted, so lanes
+with equal hashes share one read.
+
+Candidates
+----------
+
+**R6 First candidate.** The first candidate c0 of lane k at position p is found
+as follows:
+
+a. If an earlier lane j < k of the same group has the same hash, c0 is the
+   position of the highest such lane j (forwarded).
+b. Otherwise, if lane k is granted and T[h] exists, c0 = T[h] (from the table).
+   T[h] counts entries inserted before this group only.
+c. Otherwise lane k has no c0.
+
+**R7 Validity.** A candidate c of position p, whatever its source, is valid when
+its age ``(p - c) mod 65536`` lies in 1 to 960 and, while the floor is active,
+the age does not exceed ``(p - floor) mod 65536``. The floor is loaded with the
+position of the first byte after each Reset 1 and becomes active. After a core
+reset it is 0 and active. It stays active until ``(p - floor) mod 65536``
+reaches 1024 and then stays inactive until the next Reset 1. A candidate that
+fails is treated as absent.
+
+**R8 Second candidate.** The second candidate c1 of lane k is found as follows:
+
+a. If c0 of lane k was forwarded from lane j, c1 is lane j's c0 as found by R6,
+   before any validity check, if lane j has one.
+b. Otherwise, if c0 of lane k is valid and from the table, c1 = link[c0]. The
+   link entry link[q] holds the c0 that position q had when q was inserted,
+   before any validity check, or q itself if q had no c0. Each link table
+   (table = c0 mod 4) serves one read per group. When two lanes need the same
+   table, only the lower lane reads and the higher lane has no c1.
+c. Otherwise lane k has no c1.
+
+c1 is valid when it passes R7 and differs from c0.
+
+Verification and parse
+----------------------
+
+**R9 Copy assignment.** There are four verification channels, one per lane, and
+each verifies one candidate per group. Channel k verifies lane k's c0 when it
+is valid. A channel whose lane has no valid c0 is free. The valid c1 requests,
+in increasing lane order, are assigned to the free channels in increasing
+channel order. A c1 left without a channel is not verified.
+
+**R10 Length.** The verified length of candidate c for position p is the number
+of leading i in 0 to W-1 with b[c+i] = b[p+i], stopping at the first mismatch.
+An i for which p+i lies beyond the record's last byte is never counted. The
+range is 0 to W. Bytes b[c+i] at or after p are input bytes like any other.
+
+**R11 Choice per lane.** L0 is the length of c0, or 0 if c0 is not valid. L1 is
+the length of c1, or 0 if c1 is not verified. If L1 > L0 the lane chooses
+(L1, c1), otherwise (L0, c0). The distance is ``d = (p - c) mod 65536``.
+
+**R12 Greedy parse.** Each record is parsed from its first byte. At a start s
+with L(s) >= 2, a match begins with distance d = d(s) and end
+e = s + L(s) - 1. The positions q with s < q <= e + 1 are visited in
+increasing order while e grows, and each q whose chosen candidate has
+d(q) = d and L(q) >= 1 sets e = max(e, q + L(q) - 1). The match is then cut to
+e <= s + 270 (271 bytes) and to the record's last byte, and the next start is
+e + 1. A start with L(s) < 2 is a literal, and the next start is s + 1.
+
+Symbols and packets
+-------------------
+
+**R13 Symbols.** Literals, copy pointers and control symbols are coded as
+given in the section SLDC encoding. The displacement of a match starting at s
+with distance d is ``(s - d - floor) mod 1024``, taken from the floor's value
+also after the floor has become inactive.
+
+**R14 Packets.** Every Reset 1 puts the packer in Scheme 1 and is followed by a
+Scheme 1 symbol. The first packet after a core reset, whether it carries a
+record or a File Mark, starts with Reset 1 and Scheme 1. After a history reset
+takes effect, the next packet that carries a record starts with Reset 1 and
+Scheme 1. The symbols of a record are followed by End of Record and then by 0
+bits up to the next byte boundary, and that byte ends the output packet
+(``m_axis_tlast``). A File Mark is a packet of its own: File Mark, 0 pad bits,
+tlast. Output beats carry 8 bytes, and only the last beat of a packet can carry
+fewer (n bytes, ``tkeep = (1 << n) - 1``).
+
+**R15 Scheme fallback.** The packer keeps three counters, win_bytes, cost1 and
+cost2, which are cleared at each Reset 1 and at each window close. For each
+data symbol of the parse, in order:
+
+1. win_bytes grows by the symbol's byte count. cost1 grows by its Scheme 1
+   size (9 bits for a literal, 1 + count field + 10 bits for a match). cost2
+   grows by 8 bits per byte plus 1 bit per 0xFF byte.
+2. The symbol is sent in the current scheme.
+3. If WINDOW is not 0 and win_bytes >= WINDOW, the window closes. In Scheme 1,
+   if SCHEME1_ONLY is 0 and cost1 > cost2 + MARGIN, a Scheme 2 symbol is sent
+   at once and the packer is in Scheme 2. In Scheme 2, if SCHEME1_ONLY is 1 or
+   cost2 > cost1 + MARGIN, a Scheme 1 symbol is sent at once and the packer is
+   in Scheme 1. The counters are then cleared.
+
+A window that closes on a record's last symbol sends its scheme symbol before
+End of Record. Windows run across record ends and File Marks, and only Reset 1
+restarts them. cost1 and cost2 are 20-bit saturating counters. WINDOW is
+counted in bytes and MARGIN in bits, and WINDOW = 0 disables the fallback.
+
+**R16 Register requests.** A HISTORY_RESET or FILE_MARK request takes effect at
+the next record boundary that the group former reaches, or at once when the
+group former is between records. When both take effect at one boundary, the
+File Mark packet comes first and the history reset follows, so Reset 1 and
+Scheme 1 open the next record's packet. A request made again while it is
+pending is one request.
+
+History reset without drain
+---------------------------
+
+A history reset does not stall the input or drain the pipeline. The group
+former marks the first group of the next record (``s1_reset``), and the
+records still in the pipeline finish with the floor they started with. For
+this, each stage that uses the floor keeps a copy of it and loads it when a
+marked group passes that stage: the validity check of c0 in S3, the validity
+check of c1 in S5, and the displacement in the selector and packer. Head
+entries, queue entries and link entries written before the reset stay where
+they are, and R7 rejects those that precede the floor.
+
+SLDC encoding
+=============
+
+The coding follows ECMA-321, clause 8. No copy of the standard was at hand when
+this table was written, so each code value below is marked as not confirmed
+against the standard's own tables. The testbench decoder and the reference
+model use the values of this table.
+
+Fields are sent most significant bit first. The bit stream fills each output
+byte from bit 7 down to bit 0. Byte 0 of a beat is ``m_axis_tdata[7:0]`` and
+byte 7 is ``m_axis_tdata[63:56]``.
+
+.. list-table:: Symbol codes
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Symbol
+     - Bits
+     - Status
+   * - Literal (Scheme 1)
+     - 0, then the 8-bit byte
+     - not confirmed
+   * - Copy pointer (Scheme 1)
+     - 1, the match count field, then the 10-bit displacement
+     - not confirmed
+   * - Match count 2
+     - 00
+     - not confirmed
+   * - Match count 3
+     - 01
+     - not confirmed
+   * - Match count 4 to 7
+     - 10, then L-4 in 2 bits
+     - not confirmed
+   * - Match count 8 to 15
+     - 110, then L-8 in 3 bits
+     - not confirmed
+   * - Match count 16 to 31
+     - 1110, then L-16 in 4 bits
+     - not confirmed
+   * - Match count 32 to 271
+     - 1111, then L-32 in 8 bits
+     - not confirmed
+   * - Literal (Scheme 2)
+     - the 8-bit byte, and after a byte 0xFF one 0 bit
+     - not confirmed
+   * - Control symbol prefix
+     - nine 1 bits, then a 4-bit code
+     - not confirmed
+   * - Flush
+     - code 0000
+     - not confirmed
+   * - Scheme 1
+     - code 0001
+     - not confirmed
+   * - Scheme 2
+     - code 0010
+     - not confirmed
+   * - File Mark
+     - code 0011
+     - not confirmed
+   * - End of Record
+     - code 0100
+     - not confirmed
+   * - Reset 1
+     - code 0101
+     - not confirmed
+   * - Reset 2
+     - code 0110
+     - not confirmed
+
+In Scheme 2 each data symbol of the parse is sent as its bytes, raw, so a
+match of L bytes becomes L Scheme 2 literals. The block never sends Flush or
+Reset 2. The history and the tables are updated in both schemes.
+
+Throughput
+==========
+
+Peak throughput is one group, four bytes, per cycle. Inside the block only
+three things withhold a group, each for one cycle at the S0 to S1 transfer:
+a history bubble, a scrub bubble and an ``s1_hold`` cycle. After S1 a group
+waits only for output back-pressure.
+
+Head banks do not stop the pipeline by themselves. A group reads at most two
+entries per bank, one per port. Its writes (one per distinct hash, holding the
+newest lane's position) enter a queue per bank, which merges entries of equal
+hash and drains on ports that the reads leave free. A drain never writes an
+entry that the other port reads at the same edge. A list of the writes
+committed at the last two advancing edges stays visible to the chain-update
+loop, so a granted lane always sees T[h] exactly. When a queue might not hold
+the writes of the group in S1, ``s1_hold`` gives all banks a cycle of two
+drains each.
+
+History banks need write slots. Each lane copy takes one 8-byte word every two
+groups, written into its even or odd bank. A verify reads both banks of a
+copy, so a copy can write only in a cycle in which it does not verify. Words
+wait in a write buffer per copy. A bubble reaches the history read six cycles
+after it is requested and frees all four copies for one edge, in which each copy
+writes up to two words, one per bank. If all copies verified in all groups,
+four groups would bring two words and one bubble would write them, so the
+lowest steady rate is 16 bytes in five cycles, 3.2 bytes per cycle.
+
+The scrubber needs one read and one write slot per bank per 64 input
+positions, and requests a bubble when it falls behind that rate.
+
+On the drive's mixed record workload the block must sustain at least 3.0 bytes
+per cycle, 345 MB/s at 115 MHz, against the host rate of 280 MB/s. The
+reference model estimates the figure from the same bubble and hold rules, and
+the estimate must reach 3.3 bytes per cycle before the RTL is frozen. The
+testbench measures the figure on the RTL (run ``+test=workload``) and prints
+it as ``FIGURE bytes_per_cycle``.
+
+The mixed workload is generated by the testbench from a fixed seed. By bytes
+it contains 30% text-like records built from a small typed-in vocabulary, 25%
+structured records with fixed fields and counters, 15% runs and zero fill,
+and 30% incompressible bytes. Records are 64 bytes to 8 KB long, and the
+workload is 48 KB in all. Throughput is the number of input bytes divided by
+the number of core cycles from the first to the last accepted beat, with the
+input always valid with full beats and the output always ready.
+
+Latency
+=======
+
+The latency of a symbol is counted from the edge that accepts the beat
+carrying the symbol's last byte to the edge that registers the symbol at the
+packer input (S9). The requirement is 13 cycles, with no output back-pressure
+and with the record's later beats offered without gaps. The derivation below
+also assumes full beats (four kept bytes), because sparse beats delay the
+window by more beats.
+
+.. list-table:: Latency derivation
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Cycles
+     - Total
+   * - The window of the symbol's group reaches two groups ahead (bytes up to
+       g + W + 2, with W from 6 to 9), which arrive with the next two beats
+     - 2
+     - 2
+   * - S0 to S1 at the edge after the window completes
+     - 1
+     - 3
+   * - S1 to S9
+     - 8
+     - 11
+   * - A match that ends on its group's last byte is closed with the next
+       group's lengths, one group later
+     - 1
+     - 12
+   * - One bubble withheld before the group, or the next group, enters S1
+     - 1
+     - 13
+   * - Two ``s1_hold`` cycles in the same interval
+     - 2
+     - 15
+
+At a record end the last three groups become ready together and enter S1 on
+three consecutive edges, so the record's last group also enters S1 at most
+three edges after the tlast beat. A match that ends at the record end is not
+held for a next group.
+
+The 13-cycle requirement is met when at most one bubble and no hold cycle fall
+between the acceptance of the beat and the entry of the group (or of the next
+group, for a match closed by it) into S1. With two hold cycles in that
+interval the latency is 15 cycles, and each further withheld transfer adds
+one more. The rules of this specification do not exclude that case, so the
+13-cycle bound is an open risk (Kerry-CE Design Review, DR-24). The testbench
+measures the worst case at the ports.
+
+Sizes and margins
+=================
+
+Macro area
+----------
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Count
+     - Area each (um2)
+     - Total (um2)
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 4
+     - 88,482
+     - 353,926
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 4
+     - 57,521
+     - 230,082
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 8
+     - 50,489
+     - 403,913
+   * - All macros
+     - 16
+     -
+     - 987,922
+
+Utilization and core size
+-------------------------
+
+Utilization is the standard-cell area plus the macro area, divided by the core
+area, and is set to 52% on the synthesized netlist. With an estimated
+0.54 mm2 of cells (about 4,500 flops as scan flops) and 0.988 mm2 of macros,
+the core is 1.528 / 0.52 = 2.94 mm2, which at 1.5:1 is about 2,100 x 1,400 um.
+The first synthesis gives the real cell area. ``COMPARE_BYTES`` is then set
+within 6 to 9 to bring the cell count nearest 30,000, and the throughput rules
+above do not depend on it.
+
+Age limit
+---------
+
+A verify for a group whose lane 0 is at position g is sampled at edge 6 of the
+group. The copy that reads at that edge does not write at it, so its newest
+word was written at edge 5 at the latest, from bytes present before edge 5.
+The newest such byte is the last byte of the window of the group three groups
+ahead, then in S1, at g + 12 + WIN - 1 = g + W + 14. This is the largest
+distance by which the writes run ahead of a verify, 23 bytes at W = 9.
+Bubbles, holds and stalls only reduce it.
+
+Writing the word that holds position c + 1024 destroys position c. That word
+starts at most 7 positions before c + 1024 and cannot be written before its
+first byte is present, so c is intact when c + 1024 - 7 > g + W + 14. For
+lane 0 (the worst lane) this means an age of at most 1002 - W, or 993 at
+W = 9. The limit is set to 960, the next lower multiple of 64, which keeps the
+oldest 64 bytes of the history out of reach and leaves 33 bytes of margin at
+W = 9.
+
+History write buffer
+--------------------
+
+Each copy's write buffer holds 6 words. Words arrive at most one per two
+groups, because word ends are 8 positions apart. A copy requests a bubble when
+it holds 3 words that no bubble already on the way will write. A bubble is
+requested at the arrival of a word and lands six cycles later. The next
+request needs two more words, at least five cycles later, so at most one
+earlier bubble is still on the way when a new one is requested. The buffer
+holds at most 3 words for the new request, 2 covered by the earlier bubble and
+1 word that arrives at the edge at which a bubble lands and cannot be written
+at it: 3 + 2 + 1 = 6. With all copies verifying in all groups this rule gives
+one bubble in five cycles, the 3.2 bytes per cycle derived above. A word is
+released at the edge that writes it, and a compare that read its slot before
+that edge takes the word's bytes from the buffer, the source being decided at
+the read edge. An assertion in the history unit fails on an overflow.
+
+Head write queue
+----------------
+
+Each bank's queue holds 8 entries. One group adds at most four entries to one
+bank (four lanes with distinct hashes in that bank), so the minimum for
+correctness is 4. The hold decision for the group in S1 counts the entries in
+the queue, the writes still to come from the groups in S2 and S3, and the S1
+group's writes, each at its worst case. With ordinary traffic, about one
+write per bank per group, the S2, S3 and S1 groups account for three entries,
+so a depth of 8 lets a bank carry a backlog of five entries before ordinary
+traffic is held.
+
+Scrubber and stale entries
+--------------------------
+
+The clear pass writes 16'hF800 (0 - 2048) into all 2,048 head entries, using
+both ports of all banks for 256 cycles. The scrubber then rewrites each entry
+whose value is older than 1024 positions with p - 2048, and visits all entries
+within 32,768 positions. That is one entry per bank every 64 positions, with
+one read and one write slot each. A scrub write is cancelled if a newer write
+to the same entry was queued or committed after the scrub read. An entry is
+therefore at most 1024 + 32,768 = 33,792 positions old if real, or
+2,048 + 32,768 = 34,816 if a marker. Both stay below 65,536 - 960 = 64,576, so
+no stale entry can wrap into the valid age range, with a margin of 29,760
+positions.
+
+Floor release
+-------------
+
+Once p - floor reaches 1024, any candidate with an age of at most 960 lies at
+least 64 positions after the floor, so the floor check has no effect and is
+dropped. Releasing it also keeps the check within 16-bit arithmetic.
+
+Cost counters
+-------------
+
+A byte costs at most 9 bits in either scheme. With WINDOW not 0, a window
+holds at most 65,534 + 271 = 65,805 bytes before it closes, or 592,245 bits,
+which is below 2^20. The 20-bit cost counters can therefore saturate only when
+WINDOW is 0, where their values are not used.
+
+Clocks, resets, scan and clock gating
+=====================================
+
+``core_clk`` (8.695 ns) clocks everything except the reg_clk side of the
+register port, which runs on ``reg_clk`` (20 ns). The two clocks are
+asynchronous. Both run at 40 ns in scan shift, and the modes are functional
+(``func``) and scan shift (``shift``). The only crossings are the request,
+acknowledge and data of the register port, which use two-flop synchronizers
+(``kce_sync``), and the held address, write flag and data that the core
+captures once the synchronized request has risen. Crossing paths are
+constrained to at most one core period, without clock latency, and their hold
+checks are cut.
+
+Each clock domain has a reset synchronizer (``kce_reset_sync``) that asserts
+asynchronously and releases after two flops in that domain. With
+``scan_mode`` high the reset pins pass straight through, so the tester controls
+the resets. What each reset does, and how long it must be held, is given in
+the Kerry-CE Interface, section Resets.
+
+The core clock tree is driven from the ``core_clk`` pin on the south edge and
+reaches about 4,500 registers and 24 macro clock pins. Insertion delay must
+stay within 3.0 ns and skew within 0.6 ns, measured over registers and macro
+pins together. Macro clock pins can be placed up to 0.4 ns ahead of the
+registers, inside the skew limit, because the SRAM inputs need 0.3 to 0.9 ns of
+hold at the slow corner. The early arrival is taken from the write side of the
+chain-update loop, so the timing reports set it. Leaf clusters hold at most
+six sinks, so each leaf can take two more flops within the fanout limit of 8.
+The ``reg_clk`` tree is small and stays near the south edge.
+
+Register groups of eight bits or more with an enable are clock gated
+through ``kce_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``).
+This covers the pipeline registers on ``advance``, the head queues, the write
+buffers, the register file and the counters.
+
+Scan is full. Each flop is replaced by its scan twin after the floorplan,
+and eight chains are stitched by location after global placement. Chains 0 to
+6 are on ``core_clk`` and chain 7 on ``reg_clk``, so no chain crosses a clock,
+and no chain ends on the first stage of a synchronizer. ``scan_en`` has a
+buffer tree of its own. In the RTL the scan ports exist with ``scan_out`` tied low.
+
+Floorplan
+=========
+
+The core is a rectangle at 1.5:1, about 2,100 x 1,400 um, sized by the
+utilization rule. The input stream pins are on the west edge and the output
+stream pins on the east edge. The register port, the clocks, the resets and
+the scan ports are on the south edge. Signals use Metal1 to Metal5, the power
+grid uses TopMetal1, and TopMetal2 is left to the chip.
+
+The macros lie in horizontal rows. Each lane's two history banks face each
+other across that lane's compare channel, and the head and link banks face a
+horizontal chain street at the middle of the core. Lanes 0 and 1 are in the
+north half and lanes 2 and 3 in the south half, with even-numbered lanes on
+the west. Head banks sit next to the centre corridor and link tables at the
+ends of the street, so the one-cycle chain-update loop spans up to about
+1.4 mm, and the select and validity logic of the loop sits at the street's
+centre. R0 macros have their pins on the lower edge and MX macros on the upper
+edge.
+
+.. list-table:: Macro rows, north to south
+   :header-rows: 1
+   :widths: 8 40 40 12
+
+   * - Row
+     - West half
+     - East half
+     - Orientation
+   * - 1
+     - history lane 0 even
+     - history lane 1 even
+     - R0
+   * -
+     - lane 0 compare channel
+     - lane 1 compare channel
+     -
+   * - 2
+     - history lane 0 odd
+     - history lane 1 odd
+     - MX
+   * - 3
+     - link 0, head 0
+     - head 1, link 1
+     - R0
+   * -
+     - chain street
+     - chain street
+     -
+   * - 4
+     - link 2, head 2
+     - head 3, link 3
+     - MX
+   * - 5
+     - history lane 2 even
+     - history lane 3 even
+     - R0
+   * -
+     - lane 2 compare channel
+     - lane 3 compare channel
+     -
+   * - 6
+     - history lane 2 odd
+     - history lane 3 odd
+     - MX
+
+Below the last row a south band holds the register port, the reset
+synchronizers, the clock entry and the scan ports.
+
+No layer crosses a macro north to south. Metal5 is horizontal and runs along
+the rows, and Metal1 to Metal4 are blocked over the macros. All north-south
+signals therefore run on Metal2 and Metal4 in three corridors (west, centre
+and east) that cut through every macro row, and the channels and the street
+are entered from their ends. The west corridor carries the group stream to the
+four channels, the centre corridor the candidates from the street, and the
+east corridor the lengths to the selector. Each channel keeps a write
+buffer and lookahead bytes, fed by the group stream, so that no 64-bit word
+bus leaves the input column.
+
+The widths follow from the track counts. The vertical layers have a pitch of
+0.48 um, and half of the tracks are left for cell pins and grid vias, so a
+corridor needs at least 0.48 um per signal. The horizontal layers (Metal3 and
+Metal5) have a pitch of 0.42 um, which gives 0.42 um per signal for the
+channels and the street. Counts are taken at the busiest cut.
+
+.. list-table:: Corridor and channel widths
+   :header-rows: 1
+   :widths: 14 56 12 18
+
+   * - Passage
+     - Signals at the busiest cut
+     - Count
+     - Minimum (um)
+   * - west corridor
+     - group stream 61, scan and reset spines 10
+     - 71
+     - 34.1
+   * - centre corridor
+     - candidates and valid bits of two lanes 68, S5 token 29, bubble
+       returns 3
+     - 100
+     - 48.0
+   * - east corridor
+     - lengths and distances of two lanes 50, select token 10
+     - 60
+     - 28.8
+   * - compare channel
+     - group stream, one lane's candidates and token, the other lane's
+       lengths
+     - 150
+     - 63.0
+   * - chain street
+     - hashes, grants and queue data of four banks
+     - 180
+     - 75.6
+
+The two macro rows of head and link banks are 2 x (402.61 + 419.95) =
+1,645.1 um wide, which leaves about 455 um of the core width for the three
+corridors, well above the 111 um that their tracks need. The rest holds the
+input unit (west), the copy assignment (centre), and the selector and packer
+(east). The placer is kept out of the narrow gaps between macros by hard
+blockages and out of the channel mouths by soft ones. The chain street is kept
+at most 60% dense after placement, so that the cells of the ECO revision fit
+beside the loop. Scripts find the macros by master name and lane index, not by fixed
+coordinates.
+
+Power grid
+==========
+
+Metal1 follow-pin rails feed the standard cells. TopMetal1 straps run north to
+south across the whole core and are the block's supply pins (VDD and VSS). Via
+stacks join the rails to the straps. Over each macro, Metal5 straps at the
+coarsest pitch that meets the drop limit join the macro's Metal4 supply pins
+(``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS) to TopMetal1, leaving most
+Metal5 tracks to signals. Nothing of the block is drawn on TopMetal2. The
+planned straps are 4.0 um wide at a pitch of 50.4 um on TopMetal1, and 1.6 um
+wide at a pitch of 19 um on Metal5 over the macros.
+
+Static IR drop must stay within 3% per rail (VDD drop and VSS rise
+separately), which is 32.4 mV at the slow corner supply of 1.08 V. This limit
+is the block's share of the chip's budget, because the drops of the levels
+add. It is judged with the supply applied only where the chip's TopMetal2
+straps cross the block's TopMetal1 straps, not along whole straps. The chip's
+straps are taken as horizontal at a pitch of 100 um, with the first 50 um above
+the core's south edge, which gives 14 rows of feed points. The currents come
+from the activity of the mixed-workload run.
