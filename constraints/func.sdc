@@ -44,10 +44,17 @@ set_output_delay {*}$register_outside -max 9.0 $register_outputs
 set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
 # scan ports, quiet in functional mode
-set_input_delay {*}$core_outside -max 3.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 3.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# chain 7 runs on reg_clk and the other seven on core_clk, so each pair of pins takes its own chain's clock
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 3.5 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 3.5 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$register_outside -max 3.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_outside -max 3.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # asynchronous resets
 # each reset pin only feeds the clear pins of its own reset synchronizer, so its assertion is bounded to a period and its release is retimed there
@@ -55,3 +62,14 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
+
+# register port crossing
+# request and acknowledge each enter a two-flop synchronizer, and the held request fields and read data stay still while the strobe that samples them rises, so each path is bounded to one core period and its hold check is cut
+set request_held [get_cells {u_reg_port.request$* u_reg_port.request_*}]
+set request_taken [get_cells {u_reg_port.u_request_sync.stage* u_reg_port.acc_write* u_reg_port.acc_addr* u_reg_port.acc_wdata*}]
+set_max_delay 8.695 -ignore_clock_latency -from $request_held -to $request_taken
+set_false_path -hold -from $request_held -to $request_taken
+set answer_held [get_cells {u_reg_port.core_ack$* u_reg_port.read_hold*}]
+set answer_taken [get_cells {u_reg_port.u_ack_sync.stage* u_reg_port.reg_rdata*}]
+set_max_delay 8.695 -ignore_clock_latency -from $answer_held -to $answer_taken
+set_false_path -hold -from $answer_held -to $answer_taken
