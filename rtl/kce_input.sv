@@ -36,14 +36,14 @@ module kce_input #(
   output logic             bubble_inc
 );
 
-  // the buffer takes a beat on top of one ready group and three groups still short of their
-  // window, which partial beats can leave behind a one or two byte tail
+  // three slots beyond a window and a beat keep the input at full rate, because partial
+  // beats can otherwise hold the fill level where the registered ready drops every other cycle
   localparam int DEPTH = WIN + 7;
 
-  // a record's last group must load stage 1 within four edges of its tlast beat to reach the
-  // packer input within 13 cycles
+  // a record's last group must load stage 1 at most four edges after its tlast beat. Stage 9
+  // follows eight edges later, so this keeps one edge of the 13 cycle bound for a stage 1 hold
+  // or File Mark token, which cannot be deferred.
   localparam int DEADLINE = 4;
-  localparam int TOKEN_DEPTH = 6;
 
   logic [DEPTH-1:0][7:0] slot_byte;
   logic [DEPTH-1:0]      slot_end;
@@ -176,15 +176,15 @@ module kce_input #(
     end
   end
 
-  // bubble deferral
-  logic [TOKEN_DEPTH-1:0]      token_end;
-  logic [TOKEN_DEPTH-1:0][1:0] token_slack;
-  logic                        bubble_defer;
-  logic                        bubble_take;
+  // bubble deferral, one entry per buffered group in load order
+  logic [DEPTH-1:0]      token_end;
+  logic [DEPTH-1:0][1:0] token_slack;
+  logic                  bubble_defer;
+  logic                  bubble_take;
 
   always_comb begin
     bubble_defer = 1'b0;
-    for (int k = 0; k < TOKEN_DEPTH; k++) begin
+    for (int k = 0; k < DEPTH; k++) begin
       if (token_end[k] && token_slack[k] == 2'd0) begin
         bubble_defer = 1'b1;
       end
@@ -231,36 +231,34 @@ module kce_input #(
     end
   end
 
-  assign next_fill = remaining_fill + 5'(added);
+  // the sums are formed ahead of the beat, so that the port paths only select among them
+  always_comb begin
+    next_fill = remaining_fill;
+    room = remaining_fill <= 5'(DEPTH - 4);
+    for (int a = 1; a <= 4; a++) begin
+      if (added == 3'(a)) begin
+        next_fill = remaining_fill + 5'(a);
+        room = remaining_fill <= 5'(DEPTH - 4 - a);
+      end
+    end
+  end
 
-  // open record
-  logic [4:0] open_bytes;
+  // open record phase
   logic [1:0] open_phase;
-  logic [4:0] kept_open;
-  logic [4:0] next_open;
   logic [1:0] next_phase;
-  logic [3:0] next_tail;
-  logic       window_short;
-
-  assign kept_open = remaining_fill < open_bytes ? remaining_fill : open_bytes;
 
   always_comb begin
-    next_open = kept_open;
     next_phase = open_phase;
     if (accept) begin
-      next_open = s_axis_tlast ? 5'd0 : kept_open + 5'(beat_bytes);
       next_phase = s_axis_tlast ? 2'd0 : open_phase + beat_bytes[1:0];
     end
   end
 
-  assign next_tail = next_phase == 2'd0 ? 4'd4 : 4'(next_phase);
-  assign window_short = 5'(next_tail) + 5'd8 < 5'(WIN) && next_open >= 5'(next_tail) + 5'd8;
-
   // group count
   logic       token_taken;
   logic       beat_token;
-  logic [2:0] token_total;
-  logic [2:0] next_total;
+  logic [4:0] token_total;
+  logic [4:0] next_total;
 
   assign token_taken = s1_load && !mark_token;
 
@@ -278,16 +276,11 @@ module kce_input #(
     end
   end
 
-  assign next_total = token_total - 3'(token_taken) + 3'(beat_token);
-
-  // a beat is taken on top of at most three groups, so that a tlast beat finds at most one group
-  // more than its own window needs; a fourth group is allowed only behind three that still wait
-  // for their window bytes
-  assign room = next_total <= 3'd3 || (next_total == 3'd4 && window_short);
+  assign next_total = token_total - 5'(token_taken) + 5'(beat_token);
 
   // deadline slack of the buffered record ends
-  logic [TOKEN_DEPTH-1:0]      next_end;
-  logic [TOKEN_DEPTH-1:0][1:0] next_slack;
+  logic [DEPTH-1:0]      next_end;
+  logic [DEPTH-1:0][1:0] next_slack;
 
   always_comb begin
     next_end = token_end;
@@ -296,17 +289,17 @@ module kce_input #(
       next_end = token_end >> 1;
       next_slack = token_slack >> 2;
     end else begin
-      for (int k = 0; k < TOKEN_DEPTH; k++) begin
+      for (int k = 0; k < DEPTH; k++) begin
         if (next_slack[k] != 2'd0) begin
           next_slack[k] = next_slack[k] - 2'd1;
         end
       end
     end
     if (record_in) begin
-      for (int k = 0; k < TOKEN_DEPTH; k++) begin
-        if (3'(k + 1) == next_total) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (5'(k + 1) == next_total) begin
           next_end[k] = 1'b1;
-          next_slack[k] = next_total < 3'(DEADLINE) ? 2'(3'(DEADLINE) - next_total) : 2'd0;
+          next_slack[k] = next_total < 5'(DEADLINE) ? 2'(5'(DEADLINE) - next_total) : 2'd0;
         end
       end
     end
@@ -331,13 +324,11 @@ module kce_input #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_total <= '0;
-      open_bytes <= '0;
       open_phase <= '0;
       token_end <= '0;
       token_slack <= '0;
     end else begin
       token_total <= next_total;
-      open_bytes <= next_open;
       open_phase <= next_phase;
       token_end <= next_end;
       token_slack <= next_slack;
