@@ -149,9 +149,17 @@ module kce_pack (
   logic        remaining;
   logic [8:0]  slot_mask;
   logic        finish;
+  logic        quick;
+  logic        quick_close;
+  logic [8:0]  first_close;
+  logic [8:0]  later_slot;
+  logic        switch_taken;
+  logic [8:0]  slot_scheme;
 
-  // a window close takes three more cycles: the first sends the symbols up to the close,
-  // the second settles the costs and the third decides the scheme from them
+  // a window close normally costs no cycle, because every slot decides its own scheme switch
+  // in parallel; a narrow window or nearly saturated costs fall back to three more cycles, the
+  // first sending the symbols up to the close, the second settling the costs and the third
+  // deciding the scheme from them
   localparam logic [1:0] PHASE_RUN = 2'd0;
   localparam logic [1:0] PHASE_CLOSE = 2'd1;
   localparam logic [1:0] PHASE_SETTLE = 2'd2;
@@ -236,7 +244,7 @@ module kce_pack (
   always_comb begin
     for (int t = 0; t < 9; t++) begin
       logic taken;
-      taken = active[t] && 4'(t) <= end_slot;
+      taken = active[t] && (closing ? 4'(t) <= close_at : (!any_close || later_slot[t]));
       taken_cost1[t] = taken ? add_cost1[t] : 5'd0;
       if (t % 2 == 1) begin
         taken_cost2[t/2] = taken ? add_cost2[t] : 4'd0;
@@ -273,6 +281,65 @@ module kce_pack (
       if (closes[t]) begin
         close_slot = 4'(t);
       end
+    end
+    later_slot[0] = 1'b0;
+    for (int t = 1; t < 9; t++) begin
+      later_slot[t] = later_slot[t-1] || closes[t-1];
+    end
+    first_close = closes & ~later_slot;
+  end
+
+  // one close per group at most once the window exceeds a group, and costs far below
+  // saturation keep the lead exact
+  assign quick = (window_seen > 16'd4) && (cost1[19:18] != 2'b11) && (cost2[19:18] != 2'b11);
+  assign quick_close = running && any_close && quick;
+
+  // lead of the costs over the other scheme and the margin, before this group
+  logic signed [22:0] lead1;
+  logic signed [22:0] lead2;
+  logic [8:0][9:0]    prefix_delta;
+  logic [8:0]         slot_switch;
+
+  assign lead1 = 23'(cost1_now) - 23'(cost2_now) - 23'(margin);
+  assign lead2 = 23'(cost2_now) - 23'(cost1_now) - 23'(margin);
+
+  always_comb begin
+    logic signed [9:0] sum;
+    sum = '0;
+    for (int t = 0; t < 9; t++) begin
+      if (active[t]) begin
+        sum = sum + 10'(add_cost1[t]) - 10'(add_cost2[t]);
+      end
+      prefix_delta[t] = sum;
+    end
+  end
+
+  // a lead beyond the reach of any group decides alone, so each slot adds only ten bits
+  logic lead1_high;
+  logic lead1_low;
+  logic lead2_high;
+  logic lead2_low;
+
+  assign lead1_high = !lead1[22] && (lead1[21:9] != '0);
+  assign lead1_low = lead1[22] && (lead1[21:9] != '1);
+  assign lead2_high = !lead2[22] && (lead2[21:9] != '0);
+  assign lead2_low = lead2[22] && (lead2[21:9] != '1);
+
+  always_comb begin
+    for (int t = 0; t < 9; t++) begin
+      logic signed [10:0] gain1;
+      logic signed [10:0] gain2;
+      gain1 = 11'(signed'(lead1[9:0])) + 11'(signed'(prefix_delta[t]));
+      gain2 = 11'(signed'(lead2[9:0])) - 11'(signed'(prefix_delta[t]));
+      if (!scheme_now) begin
+        slot_switch[t] = !scheme1_only && (lead1_high || (!lead1_low && gain1 > 0));
+      end else begin
+        slot_switch[t] = scheme1_only || lead2_high || (!lead2_low && gain2 > 0);
+      end
+    end
+    switch_taken = quick_close && |(first_close & slot_switch);
+    for (int t = 0; t < 9; t++) begin
+      slot_scheme[t] = scheme_now ^ (switch_taken && later_slot[t]);
     end
   end
 
@@ -312,13 +379,16 @@ module kce_pack (
   end
 
   assign remaining = |active;
-  assign finish = deciding ? !remaining : (running && !any_close);
+  assign finish = deciding ? !remaining : (running && (!any_close || quick));
 
   // symbol fields, left aligned
   logic [4:0][22:0] symbol_close_bits;
   logic [4:0][4:0]  symbol_close_size;
-  logic [3:0][8:0]  symbol_lane_bits;
-  logic [3:0][3:0]  symbol_lane_size;
+  logic [3:0][21:0] symbol_lane_bits;
+  logic [3:0][4:0]  symbol_lane_size;
+  logic [12:0]      switch_code;
+
+  assign switch_code = scheme_now ? CONTROL_SCHEME1 : CONTROL_SCHEME2;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
@@ -342,7 +412,7 @@ module kce_pack (
         symbol_close_bits[k] = {1'b1, 4'b1111, 8'(length - 9'd32), displacement};
         symbol_close_size[k] = 5'd23;
       end
-      if (!slot_mask[2*k] || scheme_now) begin
+      if (!slot_mask[2*k] || slot_scheme[2*k]) begin
         symbol_close_bits[k] = '0;
         symbol_close_size[k] = 5'd0;
       end
@@ -350,19 +420,33 @@ module kce_pack (
 
     for (int k = 0; k < 4; k++) begin
       logic [7:0] value;
+      logic [8:0] lane;
+      logic [3:0] size;
       value = head_bytes[8*k +: 8];
       if (!slot_mask[2*k+1]) begin
-        symbol_lane_bits[k] = '0;
-        symbol_lane_size[k] = 4'd0;
-      end else if (scheme_now) begin
-        symbol_lane_bits[k] = {value, 1'b0};
-        symbol_lane_size[k] = (value == 8'hff) ? 4'd9 : 4'd8;
+        lane = '0;
+        size = 4'd0;
+      end else if (slot_scheme[2*k+1]) begin
+        lane = {value, 1'b0};
+        size = (value == 8'hff) ? 4'd9 : 4'd8;
       end else if (head_lane_kind[k] == KIND_LITERAL) begin
-        symbol_lane_bits[k] = {1'b0, value};
-        symbol_lane_size[k] = 4'd9;
+        lane = {1'b0, value};
+        size = 4'd9;
       end else begin
-        symbol_lane_bits[k] = '0;
-        symbol_lane_size[k] = 4'd0;
+        lane = '0;
+        size = 4'd0;
+      end
+
+      // a switch after close k goes ahead of lane k, one after lane k behind it
+      if (switch_taken && first_close[2*k]) begin
+        symbol_lane_bits[k] = {switch_code, lane};
+        symbol_lane_size[k] = 5'd13 + 5'(size);
+      end else if (switch_taken && first_close[2*k+1]) begin
+        symbol_lane_bits[k] = {lane, 13'd0} | ({switch_code, 9'd0} >> size);
+        symbol_lane_size[k] = 5'd13 + 5'(size);
+      end else begin
+        symbol_lane_bits[k] = {lane, 13'd0};
+        symbol_lane_size[k] = 5'(size);
       end
     end
   end
@@ -380,8 +464,8 @@ module kce_pack (
   logic        fields_record;
   logic [4:0][22:0] close_bits;
   logic [4:0][4:0]  close_size;
-  logic [3:0][8:0]  lane_bits;
-  logic [3:0][3:0]  lane_size;
+  logic [3:0][21:0] lane_bits;
+  logic [3:0][4:0]  lane_size;
 
   logic        vector_valid;
   logic        vector_ready;
@@ -389,7 +473,7 @@ module kce_pack (
   assign fields_ready = !fields_valid || vector_ready;
   assign fire = (occupancy != 2'd0 || push) && fields_ready && !window_changed;
   assign pop = fire && finish;
-  assign emit = !(running && any_close) && !settling;
+  assign emit = !(running && any_close && !quick) && !settling;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,6 +509,13 @@ module kce_pack (
         pending_cost2 <= total_cost2;
         phase <= PHASE_SETTLE;
         resume <= close_at + 4'd1;
+      end else if (fire && quick_close) begin
+        scheme_state <= scheme_now ^ switch_taken;
+        cost1 <= '0;
+        cost2 <= '0;
+        pending_cost1 <= total_cost1;
+        pending_cost2 <= total_cost2;
+        resume <= 4'd0;
       end else if (fire) begin
         // a close found here is sent next cycle, so only the pending costs fold in now
         scheme_state <= scheme_now;
@@ -456,6 +547,9 @@ module kce_pack (
       end else if (fire && closing) begin
         bytes_left <= 23'(window_seen);
         pending_bytes <= '0;
+      end else if (fire && quick_close) begin
+        bytes_left <= 23'(window_seen);
+        pending_bytes <= total_bytes;
       end else if (fire && running) begin
         bytes_left <= bytes_left_next;
         pending_bytes <= total_bytes;
@@ -476,7 +570,7 @@ module kce_pack (
     fields_reset <= reset_now;
     fields_mark <= group_start && head_mark;
     fields_scheme <= deciding ? scheme_state : scheme_now;
-    fields_switch <= switch_scheme;
+    fields_switch <= switch_scheme || (switch_taken && first_close[8]);
     fields_end <= finish && (head_last || head_mark);
     fields_record <= finish && head_last && !head_mark;
     close_bits <= symbol_close_bits;
@@ -486,10 +580,10 @@ module kce_pack (
   end
 
   // merge the fields
-  logic [3:0][31:0] chunk_bits;
+  logic [3:0][47:0] chunk_bits;
   logic [3:0][5:0]  chunk_size;
-  logic [63:0]      low_pair;
-  logic [63:0]      high_pair;
+  logic [79:0]      low_pair;
+  logic [79:0]      high_pair;
   logic [6:0]       low_pair_size;
   logic [6:0]       high_pair_size;
   logic [127:0]     body_bits;
@@ -504,7 +598,7 @@ module kce_pack (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      chunk_bits[k] = {close_bits[k], 9'd0} | ({lane_bits[k], 23'd0} >> close_size[k]);
+      chunk_bits[k] = {close_bits[k], 25'd0} | ({lane_bits[k], 26'd0} >> close_size[k]);
       chunk_size[k] = 6'(close_size[k]) + 6'(lane_size[k]);
     end
   end
@@ -513,7 +607,7 @@ module kce_pack (
   assign low_pair_size = 7'(chunk_size[0]) + 7'(chunk_size[1]);
   assign high_pair = {chunk_bits[2], 32'd0} | ({chunk_bits[3], 32'd0} >> chunk_size[2]);
   assign high_pair_size = 7'(chunk_size[2]) + 7'(chunk_size[3]);
-  assign body_bits = {low_pair, 64'd0} | ({high_pair, 64'd0} >> low_pair_size);
+  assign body_bits = {low_pair, 48'd0} | ({high_pair, 48'd0} >> low_pair_size);
   assign body_size = 8'(low_pair_size) + 8'(high_pair_size);
 
   assign switch_bits = fields_scheme ? CONTROL_SCHEME1 : CONTROL_SCHEME2;
