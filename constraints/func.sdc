@@ -7,7 +7,9 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # functional mode
+# the tester holds scan enable and scan mode low outside test, so functional timing assumes both are 0
 set_case_analysis 0 [get_ports scan_en]
+# scan mode off: the reset synchronizers are in use
 set_case_analysis 0 [get_ports scan_mode]
 
 # derates
@@ -59,8 +61,11 @@ set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[7]}]
 # asynchronous resets
 # each reset pin only feeds the clear pins of its own reset synchronizer, so its assertion is bounded to a period and its release is retimed there
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n]
+# no hold check across the asynchronous boundary
 set_false_path -hold -from [get_ports core_rst_n]
+# the register reset is bounded the same way
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports reg_rst_n]
+# no hold check across the asynchronous boundary
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # register port crossing
@@ -68,8 +73,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 set request_held [get_cells {u_reg_port.request$* u_reg_port.request_*}]
 set request_taken [get_cells {u_reg_port.u_request_sync.stage* u_reg_port.acc_write* u_reg_port.acc_addr* u_reg_port.acc_wdata*}]
 set_max_delay 8.695 -ignore_clock_latency -from $request_held -to $request_taken
+# no hold check across the asynchronous boundary
 set_false_path -hold -from $request_held -to $request_taken
+# acknowledge and read data back to reg_clk
 set answer_held [get_cells {u_reg_port.core_ack$* u_reg_port.read_hold*}]
 set answer_taken [get_cells {u_reg_port.u_ack_sync.stage* u_reg_port.reg_rdata*}]
 set_max_delay 8.695 -ignore_clock_latency -from $answer_held -to $answer_taken
+# no hold check across the asynchronous boundary
 set_false_path -hold -from $answer_held -to $answer_taken
