@@ -76,13 +76,13 @@ Streams
 =======
 
 The input port's ready is driven from a register. The DMA buffer's skid is
-sized from the latency bound at the ports, which is 15 cycles from the
+sized from the latency bound at the ports, which is 17 cycles from the
 acceptance of a record's tlast beat to its packet's tlast beat (Kerry-CE
-Interface, Latency at the ports). At one beat per cycle, at most 15 beats are
-accepted in that time. A skid of 16 beats (64 bytes) covers these and one more
-for the DMA buffer's own registered ready. If the open latency risk (Kerry-CE
-Design Review, DR-24) is confirmed, the bound at the ports becomes 17 cycles
-and the skid must be 18 beats.
+Interface, Latency at the ports). At one beat per cycle, at most 17 beats are
+accepted in that time. A skid of 18 beats (72 bytes) covers these and one more
+for the DMA buffer's own registered ready. The testbench has measured up to
+18 cycles where stage-1 holds fall in the interval (Kerry-CE Design Review,
+DR-24), so a skid of 19 beats covers the measured worst case.
 
 The formatter receives one packet per record and one per File Mark, each
 ended by tlast. A core reset can cut an open packet without tlast, so the

@@ -191,10 +191,12 @@ driven by ``sg13g2_buf_4`` and loaded with 10 fF, or 20 fF on ``m_axis_*``.
      - shift
      - 10.0
      - south
-     - scan chain outputs, 0 in the RTL
+     - scan chain outputs, 0 in the RTL, undefined in functional mode
 
 In scan shift both clocks run at 40 ns. The scan chains are inserted in the
-layout, so the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused.
+layout, so the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused. In
+the layout each ``scan_out`` pin carries the last flop of its chain in every
+mode, so its value outside shift is undefined.
 ``scan_en`` and ``scan_mode`` must be 0 in functional mode.
 
 Input stream
@@ -542,9 +544,10 @@ Latency at the ports
 
 With no output back-pressure and the record's later beats offered without
 gaps and with four kept bytes each, the beat that carries a packet's tlast
-appears on the output at most 15 core_clk cycles after the edge that accepts
+appears on the output at most 17 core_clk cycles after the edge that accepts
 the input beat carrying the record's tlast. The figure is the 13 cycles from
 the acceptance of a symbol's last byte to the packer input (Kerry-CE
-Specification, section Latency) plus the packer's two output stages. The same
-section shows that two ``s1_hold`` cycles can add two more cycles, so a
-testbench result above 15 is a measured case of that open risk.
+Specification, section Latency) plus the four cycles that the packer takes
+from its input register to the output register that carries the tlast beat.
+The same section shows that two ``s1_hold`` cycles can add two more cycles, so
+a testbench result above 17 is a measured case of that open risk.
