@@ -1,5 +1,5 @@
 module kce_head #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 12
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
