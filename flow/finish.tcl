@@ -1,0 +1,20 @@
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set_propagated_clock [all_clocks]
+set final_dir $flow_build/final
+file mkdir $final_dir
+
+global_connect
+check_placement
+write_db $flow_build/finish.odb
+write_def $final_dir/$design_top.def
+write_verilog $final_dir/$design_top.v
+
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $final_dir/$design_top.spef
+read_spef $final_dir/$design_top.spef
+report_stage finish
+report_clock_skew
+report_clock_latency

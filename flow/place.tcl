@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# every switching port gets its own buffer
+buffer_ports -inputs -outputs
+
+# electrical repair builds the scan_en tree too
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_stage repair_design
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement
+estimate_parasitics -placement
+report_stage place
+report_design_area
+
+write_db $flow_build/place.odb
+write_def $flow_build/place.def

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] settings.tcl]
+set flow_build $::env(FLOW_BUILD)
+
+set_thread_count $thread_count
+
+# the router's own settings, where a hook gives them
+if {[info exists ::env(ROUTER_HOOK)]} {
+  source $::env(ROUTER_HOOK)
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef [sram_view lef $master.lef]
+}
+
+define_corners {*}[dict keys $cell_libs]
+dict for {corner lib} $cell_libs {
+  read_liberty -corner $corner $platform_dir/lib/$lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner [sram_view lib $master[dict get $sram_lib_suffix $corner]]
+  }
+}
+
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $design_top
+}
+
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# slow-corner margins for every timed step
+set_timing_derate -late [expr {1.0 + $setup_derate}]
+set_timing_derate -early [expr {1.0 - $setup_derate}]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
