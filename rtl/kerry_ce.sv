@@ -1,5 +1,5 @@
 module kerry_ce #(
-  parameter  int COMPARE_BYTES = 8,
+  parameter  int COMPARE_BYTES = 6,
   localparam int WIN = COMPARE_BYTES + 3
 ) (
   input  logic        core_clk,
