@@ -105,3 +105,5 @@ flow-ci: place check_floorplan
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+include tools/equivalence.mk
