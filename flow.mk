@@ -22,7 +22,7 @@ export MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,lef,$(mas
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FINAL_DIR := $(FLOW_BUILD)/final
 
-.PHONY: synth floorplan power global_place place cts route finish picture check_floorplan flow-ci flow-clean
+.PHONY: synth floorplan power global_place place cts route finish picture check_floorplan check_placed flow-ci flow-clean
 .PHONY: FORCE
 
 # A stage reruns when the hash of its inputs changes, not their dates: each
@@ -101,7 +101,12 @@ $(FINAL_DIR)/$(DESIGN_TOP).png: $(FLOW_BUILD)/finish.odb flow/picture.tcl
 
 picture: $(FLOW_BUILD)/place.png $(FINAL_DIR)/$(DESIGN_TOP).png
 
-flow-ci: place check_floorplan
+# unconstrained endpoints, macro legality and supply connections after global placement
+check_placed: $(FLOW_BUILD)/global_place.odb
+	@INPUT_DB=$(FLOW_BUILD)/global_place.odb SDC_FILE=$(FLOW_SDC) $(RUN_PNR) flow/check_placed.tcl > $(FLOW_BUILD)/logs/check_placed.log 2>&1; \
+	status=$$?; grep -E '^MISS|misses' $(FLOW_BUILD)/logs/check_placed.log; exit $$status
+
+flow-ci: place check_placed check_floorplan
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
