@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 8
 ci: function flow-ci early equivalence
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 early: $(FLOW_BUILD)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early -j $(SIGNOFF_CORES)
