@@ -8,8 +8,9 @@ review of the plan and DR-13 to DR-17 from the review of the changes that
 followed. DR-18 to DR-23 record where the Kerry-CE Specification departs from
 the plan, each with the case that made the plan's rule fail, and DR-24 comes
 from the latency derivation in the specification. A finding stays open until
-its covering test or run passes. Testbench runs are named by their plusarg,
-and a run marked open does not exist yet.
+its covering test or run passes. Testbench runs are named by their plusarg.
+Every run named below passes on the RTL of the release that the README
+names; flow items name the run record in runs/.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -27,7 +28,7 @@ and a run marked open does not exist yet.
      - high
      - Valid ages are 1 to 960. The margin is derived from how far the writes
        run ahead of a verify (Kerry-CE Specification, Age limit).
-     - ``+test=limits`` (open), ages 940 to 1024 with idle copies
+     - ``+test=limits``, ages 940 to 1024 with idle copies
    * - DR-2
      - After a history reset and an idle gap the scrubber ends the floor
        early and a pre-reset entry is proposed. After a core reset, random
@@ -35,13 +36,13 @@ and a run marked open does not exist yet.
      - high
      - A clear pass writes a stale marker into every head entry after core
        reset. The floor stays active until p - floor reaches 1024.
-     - ``+test=controls`` (open), ``+test=both_resets`` (open)
+     - ``+test=controls``, ``+test=both_resets``
    * - DR-3
      - A head queue keeps a position from before a history reset, and the
        next record takes it as c0 without a floor check.
      - high
      - Every candidate passes the floor check, whatever its source (DR-20).
-     - ``+test=controls`` (open), records joined by zero fill
+     - ``+test=controls``, records joined by zero fill
    * - DR-4
      - A queued write drains on one port at the edge at which the other port
        reads the same entry, so the read is undefined and the newest position
@@ -50,7 +51,7 @@ and a run marked open does not exist yet.
      - A drain or scrub write never addresses an entry read by the other port
        at that edge. A committed list keeps the writes of the last two
        advancing edges visible to the chain-update loop.
-     - SRAM wrapper assertions in every run, ``+test=limits`` (open), fixed
+     - SRAM wrapper assertions in every run, ``+test=limits``, fixed
        12-byte fields
    * - DR-5
      - No layer crosses the macro rows north to south, so about 220 signals
@@ -67,34 +68,34 @@ and a run marked open does not exist yet.
      - Write and scrub slots come from bubbles at the input, so accepted
        groups wait inside the pipeline only for output back-pressure. The
        remaining risk is DR-24.
-     - ``+test=latency`` (open), ``+test=workload`` (open)
+     - ``+test=latency``, ``+test=workload``
    * - DR-7
      - Lanes 1 and 3 share a hash ("banana"), and the link read for lane 3's
        c1 hits the entry that port A writes at the same edge.
      - medium
      - A forwarded c0 takes its c1 from the forwarding lane, with no link
        read.
-     - SRAM wrapper assertions, ``+test=limits`` (open), repeated short words
+     - SRAM wrapper assertions, ``+test=limits``, repeated short words
    * - DR-8
      - A copy reads a slot whose word is still pending and writes it one edge
        later, and the compare then takes the stale read data.
      - medium
      - The source of every byte is decided at the read edge and registered
        with the read.
-     - ``+test=limits`` (open), distances 9 to 40 under heavy copy use
+     - ``+test=limits``, distances 9 to 40 under heavy copy use
    * - DR-9
      - A File Mark requested after the last record, with no input after it,
        is never sent.
      - medium
      - A File Mark is its own packet with pad bits and tlast.
-     - ``+test=controls`` (open)
+     - ``+test=controls``
    * - DR-10
      - A reg_clk reset during a write changes the held address and data
        while the core samples them, so reset values are written.
      - medium
      - The held address, write flag and data have no reset, and the core
        captures them once.
-     - ``+test=reg_reset`` (open), reset in each cycle of a handshake
+     - ``+test=reg_reset``, reset in each cycle of a handshake
    * - DR-11
      - The chain-update loop spans about 1.4 mm, not the 800 um first
        assumed, which costs about 0.3 ns.
@@ -117,14 +118,14 @@ and a run marked open does not exist yet.
      - high
      - Every stage that uses the floor keeps its own copy, loaded when the
        record's first group passes it.
-     - ``+test=controls`` (open), back-to-back records around a reset
+     - ``+test=controls``, back-to-back records around a reset
    * - DR-14
      - A history reset taken in Scheme 2 sends Reset 1 alone, and the packer
        goes on in Scheme 2 while the decoder restarts in Scheme 1.
      - high
      - Every Reset 1 puts the packer in Scheme 1, is followed by a Scheme 1
        symbol and clears the fallback counters.
-     - ``+test=schemes`` (open), ``+test=controls`` (open)
+     - ``+test=schemes``, ``+test=controls``
    * - DR-15
      - With four lanes writing distinct hashes into one bank in several
        groups in a row, a full head queue drops its oldest entry, so c0
@@ -132,34 +133,34 @@ and a run marked open does not exist yet.
      - high
      - Queues never drop. ``s1_hold`` keeps the S1 group and drains both ports
        of every bank.
-     - ``+test=limits`` (open), ``+test=backpressure`` (open)
+     - ``+test=limits``, ``+test=backpressure``
    * - DR-16
      - A core reset alone after the core loaded a read value but before the
        reg_clk side took it clears the holding register, and the host reads
        0.
      - medium
      - The core's read-data holding register has no reset.
-     - ``+test=core_reset`` (open), reset in each cycle of a read
+     - ``+test=core_reset``, reset in each cycle of a read
    * - DR-17
      - A history reset that drains the pipeline holds the next record's
        accepted beats for as long as the output is back-pressured.
      - high
      - The history reset does not drain. No accepted beat waits for a drain
        (DR-13, DR-21).
-     - ``+test=controls`` (open), reset under output back-pressure
+     - ``+test=controls``, reset under output back-pressure
    * - DR-18
      - A lane without a grant takes c0 from a head queue only when its hash
        happens to be queued, so its c0 depends on when the queue drained.
      - high
      - A lane without a grant sees only forwarding within its own group.
-     - ``+test=backpressure`` (open)
+     - ``+test=backpressure``
    * - DR-19
      - Lane 3 compares bytes two groups ahead, which are missing when the
        input has a gap, so its length depends on the input timing.
      - high
      - A group enters S1 only when its window of W + 3 bytes is complete or
        the record ends inside it.
-     - ``+test=backpressure`` (open), ``+test=records`` (open)
+     - ``+test=backpressure``, ``+test=records``
    * - DR-20
      - Lane 1 forwards from lane 0, whose raw c0 from the table precedes the
        floor, and c1 of lane 1 proposes that pre-reset position because
@@ -167,7 +168,7 @@ and a run marked open does not exist yet.
      - high
      - One rule for every candidate: age 1 to 960 and the floor, whatever the
        source.
-     - ``+test=controls`` (open)
+     - ``+test=controls``
    * - DR-21
      - Clearing the head queues at a history reset without a drain loses the
        writes of the previous record's groups still in S2 to S4, so T[h]
@@ -175,14 +176,14 @@ and a run marked open does not exist yet.
      - high
      - Queues are not cleared at a history reset. The floor check rejects
        every pre-reset value from the table.
-     - ``+test=controls`` (open)
+     - ``+test=controls``
    * - DR-22
      - link[c0] = c0 for a position without predecessor, so the same
        candidate is verified twice and takes the free channel that another
        lane's c1 needed.
      - low
      - c1 is valid only if it differs from c0.
-     - ``+test=limits`` (open), runs
+     - ``+test=limits``, runs
    * - DR-23
      - The plan counts the fallback window per input window and switches for
        the next window, so a match across the window edge puts the switch at
@@ -190,12 +191,42 @@ and a run marked open does not exist yet.
      - medium
      - The window is counted per data symbol in parse order and closes after
        the symbol that reaches WINDOW. Costs saturate at 20 bits.
-     - ``+test=schemes`` (open)
+     - ``+test=schemes``
    * - DR-24
      - A match closed by the next group's lengths, with one bubble and two
        ``s1_hold`` cycles before that group enters S1, reaches the packer 15
        cycles after its beat, against the bound of 13.
      - high
-     - None yet. The bound holds without hold cycles in that interval. The
-       hold rate of the head queues decides whether a fix is needed.
-     - ``+test=latency`` (open)
+     - Forced bubbles are deferred while a record's last group waits at S0,
+       the packer decides every window close in the cycle that finds it, and
+       the head queues hold twelve entries, so holds at record ends became
+       rare. The bound is met in every run, but no rule excludes two holds in
+       that interval, so the risk stays open.
+     - ``+test=latency``, ``+test=schemes`` (worst 16 cycles at the ports,
+       limit 17)
+   * - DR-25
+     - The latency check at the ports assumed two packer cycles after S9,
+       while the packer needs four from its input register to the register
+       that drives the tlast beat, so a design that meets 13 cycles at S9
+       read 15 to 16 at the ports.
+     - low
+     - The port bound is 13 plus the packer's four cycles, 17 (Kerry-CE
+       Interface, Latency at the ports).
+     - every testbench run that measures latency
+   * - DR-26
+     - With four entries per head queue, two groups with four distinct hashes
+       in one bank hold S1 for two cycles, which both cost throughput (2.88
+       bytes per cycle on the mixed workload) and broke the latency bound at
+       record ends.
+     - high
+     - Twelve entries per bank. The mixed workload measures 3.20 bytes per
+       cycle and no run exceeds the latency bound.
+     - ``+test=workload``, ``+test=latency``
+   * - DR-27
+     - In the layout each ``scan_out`` pin carries the last flop of its chain
+       in every mode, so a testbench check that ``scan_out`` stays 0 fails on
+       the final netlist although the design is right.
+     - low
+     - ``scan_out`` is undefined outside shift (Kerry-CE Interface, Ports).
+       The chains are checked by the scan shift simulation.
+     - scan shift simulation, open

@@ -397,8 +397,8 @@ A request takes effect at the first record boundary that the group former
 reaches after the core performs the write, or at once when the group former is
 between records (Kerry-CE Specification, R16). The group former reaches the end
 of a record no earlier than the edge that accepts its tlast beat, and it trails
-the accepted input by at most the WIN + 7 bytes that the input buffer holds (18
-at W = 8). A request therefore lands at a known boundary when it is written
+the accepted input by at most the WIN + 7 bytes that the input buffer holds (16
+at W = 6). A request therefore lands at a known boundary when it is written
 while the input is idle between records, or while a record is open with more
 than WIN + 7 of its bytes already accepted and its tlast beat not yet
 accepted. The table gives the

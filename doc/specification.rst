@@ -25,8 +25,8 @@ turns the resulting lengths into literals and matches, and a bit packer codes
 them, adds the control symbols, and falls back to raw coding when the data
 does not compress.
 
-The compare width is the parameter ``COMPARE_BYTES`` (W). It is 8 by default
-and legal from 6 to 9. The window of a group is ``WIN = W + 3`` bytes from the
+The compare width is the parameter ``COMPARE_BYTES`` (W), legal from 6 to 9.
+It is set to 6 (see Utilization and core size). The window of a group is ``WIN = W + 3`` bytes from the
 group's first position, which is what lane 3 needs for a W-byte compare.
 
 .. list-table:: Units
@@ -544,9 +544,12 @@ Utilization is the standard-cell area plus the macro area, divided by the core
 area, and is set to 52% on the synthesized netlist. With an estimated
 0.54 mm2 of cells (about 4,500 flops as scan flops) and 0.988 mm2 of macros,
 the core is 1.528 / 0.52 = 2.94 mm2, which at 1.5:1 is about 2,100 x 1,400 um.
-The first synthesis gives the real cell area. ``COMPARE_BYTES`` is then set
-within 6 to 9 to bring the cell count nearest 30,000, and the throughput rules
-above do not depend on it.
+The first synthesis gave about 64,000 cells at W = 8 with four-entry head
+queues, so the plan's 30,000 is exceeded at every legal width. With the final
+twelve-entry queues, synthesis gives 75,000 cells at W = 8 and 72,300 at
+W = 6, and W = 6 is the width nearest the planned count. The throughput rules
+above do not depend on it. The core is sized from the synthesized area by the
+52% rule at 1.5:1 (the figures are in the README).
 
 Age limit
 ---------
@@ -570,31 +573,32 @@ W = 9.
 History write buffer
 --------------------
 
-Each copy's write buffer holds 6 words. Words arrive at most one per two
-groups, because word ends are 8 positions apart. A copy requests a bubble when
-it holds 3 words that no bubble already on the way will write. A bubble is
-requested at the arrival of a word and lands six cycles later. The next
-request needs two more words, at least five cycles later, so at most one
-earlier bubble is still on the way when a new one is requested. The buffer
-holds at most 3 words for the new request, 2 covered by the earlier bubble and
-1 word that arrives at the edge at which a bubble lands and cannot be written
-at it: 3 + 2 + 1 = 6. With all copies verifying in all groups this rule gives
-one bubble in five cycles, the 3.2 bytes per cycle derived above. A word is
-released at the edge that writes it, and a compare that read its slot before
-that edge takes the word's bytes from the buffer, the source being decided at
-the read edge. An assertion in the history unit fails on an overflow.
+Each copy keeps a ring of 8 words, fed from the group stream as groups leave
+S1. The ring is both the write buffer and the bypass for words that its banks
+do not hold yet. Words arrive at most one per two groups, because word ends
+are 8 positions apart, and a word is written into its bank in any cycle in
+which that bank does not read. A copy asks for one bubble when 3 words wait
+and no free slot is already on its way to the reads, and withholds the input
+outright at 5. A bubble requested at the arrival of a word lands six cycles
+later, so at most three more words arrive before it frees the copy: 5 + 3 = 8.
+A word is released at the edge that writes it, and a compare that read its
+slot before that edge takes the word's bytes from the ring, the source being
+decided at the read edge. An assertion in the history unit fails on an
+overflow.
 
 Head write queue
 ----------------
 
-Each bank's queue holds 8 entries. One group adds at most four entries to one
-bank (four lanes with distinct hashes in that bank), so the minimum for
-correctness is 4. The hold decision for the group in S1 counts the entries in
-the queue, the writes still to come from the groups in S2 and S3, and the S1
-group's writes, each at its worst case. With ordinary traffic, about one
-write per bank per group, the S2, S3 and S1 groups account for three entries,
-so a depth of 8 lets a bank carry a backlog of five entries before ordinary
-traffic is held.
+Each bank's queue holds 12 entries. A group enters the queues at the edge at
+which it leaves S1, merging with a queued entry of the same hash, and its
+queue look-ups are captured at that edge for the chain-update loop. One group
+adds at most four entries to one bank, so the minimum for correctness is 4.
+The group in S1 is held when its new entries would not fit in the free
+entries of a bank, and both ports of every bank then drain. With four entries
+the holds cost 0.3 bytes per cycle on the mixed workload and delayed record
+ends beyond the latency bound (Kerry-CE Design Review, DR-26). With 8 entries
+two testbench runs still missed the bound by one cycle, and 12 entries meet it
+in every run.
 
 Scrubber and stale entries
 --------------------------
