@@ -811,5 +811,6 @@ is the block's share of the chip's budget, because the drops of the levels
 add. It is judged with the supply applied only where the chip's TopMetal2
 straps cross the block's TopMetal1 straps, not along whole straps. The chip's
 straps are taken as horizontal at a pitch of 100 um, with the first 50 um above
-the core's south edge, which gives 14 rows of feed points. The currents come
+the core's south edge, so every TopMetal1 strap has one feed point each 100 um
+along its length. The currents come
 from the activity of the mixed-workload run.

@@ -1,4 +1,4 @@
-include = "signoff/kerry_ce.limits.toml"
+include = ["signoff/kerry_ce.limits.toml", "signoff/kerry_ce.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -9,6 +9,10 @@ flow = "build/flow"
 synth = "$flow/synth/kerry_ce.v"
 def = "$flow/final/kerry_ce.def"
 gds = "$flow/final/kerry_ce.gds"
+
+# the kit's extra DRC rules are left out, as the release bars do above 10,000 cells
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

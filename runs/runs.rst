@@ -1,0 +1,92 @@
+=============
+Kerry-CE runs
+=============
+
+Every layout run that decided something is listed here, failed ones too. Slack
+figures from the flow are the router's own estimates at the slow corner with
+5% derate and 0.26 ns of setup uncertainty; sign-off figures come from the
+sign-off command on extracted parasitics. Cell counts are those of synthesis,
+buffers and ties included. Each run has a short record beside this file.
+
+.. list-table:: Layout runs
+   :header-rows: 1
+   :widths: 6 14 12 12 10 10 10 8 18
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - R1
+     - queues of 4, W = 8
+     - route
+     - -4.707
+     - -192.5
+     - -0.025
+     - 0
+     - 0
+     - 63,962 cells, 1.900 mm2
+   * - R2
+     - as R1, crossing and scan-pin constraints
+     - GDS, sign-off
+     - +0.019 (sign-off -2.175)
+     - 0 (sign-off -899.5)
+     - +0.054 (sign-off shift -1.07)
+     - 0
+     - 0
+     - 64,438 cells, 1.905 mm2
+   * - R3
+     - queues of 8, W = 8
+     - GDS
+     - +0.365
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 66,539 cells
+   * - R4
+     - queues of 12, W = 6
+     - placement
+     - +0.745
+     - 0
+     - -0.369
+     - 0.0996 (placer)
+     - not routed
+     - 72,321 cells, 1.987 mm2
+
+.. list-table:: Testbench throughput and latency on the RTL
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Change
+     - Bytes per cycle
+     - Worst port latency
+     - Runs passing (port limit)
+   * - queues of 4, first integration
+     - 2.878
+     - 21
+     - 1 of 11 (15)
+   * - queues of 8
+     - 3.131
+     - 22
+     - not counted (15)
+   * - bubbles deferred at record ends
+     - 3.125
+     - 20
+     - not counted (15)
+   * - packer without window-close stalls
+     - 3.139
+     - 18
+     - 9 of 11 (17)
+   * - queues of 12
+     - 3.203
+     - 16
+     - 11 of 11 (17)
+   * - compare width 6
+     - 3.203
+     - 16
+     - 11 of 11 (17)
