@@ -32,10 +32,15 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $flow_build/route.spef
 read_spef $flow_build/route.spef
 report_stage detailed_route
+
+# the fill holds every free site, so it leaves while the repair places its buffers
 global_route -start_incremental
+remove_fillers
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+filler_placement $fill_cells
 global_connect
+check_placement
 global_route -end_incremental
 detailed_route -output_drc $flow_build/route_drc.rpt
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
