@@ -116,3 +116,4 @@ include tools/equivalence.mk
 # IR-drop feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 signoff/kerry_ce.sources.toml: $(FINAL_DIR)/$(DESIGN_TOP).def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
+include tools/netlist_sims.mk
