@@ -9,9 +9,12 @@ dict for {layer adjustment} $layer_adjustments {
 # every switching port gets its own buffer
 buffer_ports -inputs -outputs
 
-# electrical repair builds the scan_en tree too
+# electrical repair builds the scan_en tree too, but skips a net under case
+# analysis, so the functional constraint on scan_en is lifted around it
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 report_stage repair_design

@@ -92,7 +92,9 @@ set macro_halo 2.0
 set place_density 0.60
 set setup_derate 0.05
 set setup_uncertainty 0.26
-set setup_margin 0.3
+# sign-off times the slow corner with 1.12 times the nominal wire capacitance that the
+# flow extracts, which read 0.29 to 0.58 ns worse on the routed paths, so repair keeps 0.5 ns
+set setup_margin 0.5
 set hold_margin 0.1
 
 # scan
