@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs
 # analysis, so the functional constraint on scan_en is lifted around it
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement

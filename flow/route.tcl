@@ -36,7 +36,7 @@ report_stage detailed_route
 # the fill holds every free site, so it leaves while the repair places its buffers
 global_route -start_incremental
 remove_fillers
-repair_design
+repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 filler_placement $fill_cells

@@ -93,8 +93,10 @@ set place_density 0.60
 set setup_derate 0.05
 set setup_uncertainty 0.26
 # sign-off times the slow corner with 1.12 times the nominal wire capacitance that the
-# flow extracts, which read 0.29 to 0.58 ns worse on the routed paths, so repair keeps 0.5 ns
-set setup_margin 0.5
+# flow extracts, which read 0.29 to 0.57 ns worse on the routed paths, so repair keeps
+# 0.8 ns, and electrical repair keeps 10% for the same reason
+set setup_margin 0.8
+set electrical_margin 10
 set hold_margin 0.1
 
 # scan
