@@ -86,7 +86,9 @@ set strap_offset 12.0
 set macro_strap_width 1.6
 set macro_strap_pitch 19.0
 set macro_strap_offset 5.0
-set macro_halo 2.0
+# rows stop 3 um short of every macro, because with 2 um the p-well between the
+# cells' n-wells and the SRAMs' at their west edges came out 1.76 um, under the kit's 1.8 um
+set macro_halo 3.0
 
 # placement
 set place_density 0.60
