@@ -60,7 +60,7 @@ names; flow items name the run record in runs/.
      - West, centre and east corridors cut through every row, with widths
        from track counts. Channels and the street are entered from their
        ends.
-     - flow run, open (no overflow at the mouths), floorplan check in CI
+     - run R7: no router violation, detailed routing of every corridor and mouth; floorplan check in CI
    * - DR-6
      - With stalls inside the pipeline, a match ending on lane 3 takes 14
        cycles.
@@ -102,7 +102,7 @@ names; flow items name the run record in runs/.
      - low
      - Budget of 1.4 mm, select and validity at the street centre, validity
        per source in parallel.
-     - flow run, open (placed slow-corner timing of the loop)
+     - run R7: the chain loop has +1.947 ns over 2,157 um after routing
    * - DR-12
      - Early macro clocks were justified by the read paths, which already
        have about 1.35 ns of slack, while the early arrival costs the
@@ -110,7 +110,7 @@ names; flow items name the run record in runs/.
      - low
      - The early arrival, up to 0.4 ns, serves hold at the SRAM inputs and is set from
        the timing reports.
-     - flow run, open (hold into SRAM pins at both corners)
+     - run R7: hold passes at every corner, SRAM pins included; the tree clocks the earliest SRAM pin 0.41 ns before the mean
    * - DR-13
      - A history reset without a drain loads one floor register while the
        previous record's groups are still in S2 to S9, so their validity and
@@ -229,4 +229,4 @@ names; flow items name the run record in runs/.
      - low
      - ``scan_out`` is undefined outside shift (Kerry-CE Interface, Ports).
        The chains are checked by the scan shift simulation.
-     - scan shift simulation, open
+     - scan shift simulation on the final netlist of run R7

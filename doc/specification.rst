@@ -814,3 +814,11 @@ straps are taken as horizontal at a pitch of 100 um, with the first 50 um above
 the core's south edge, so every TopMetal1 strap has one feed point each 100 um
 along its length. The currents come
 from the activity of the mixed-workload run.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit aa66b51, whose layout (run R7) was signed off.
+The RTL files are those of commit 2647c3f, with ``COMPARE_BYTES`` at 6. A later
+functional change comes as a patch to a copy, and the frozen design is rebuilt
+from these files.

@@ -57,6 +57,33 @@ buffers and ties included. Each run has a short record beside this file.
      - 0.0996 (placer)
      - not routed
      - 72,321 cells, 1.987 mm2
+   * - R5
+     - queues of 12, W = 6, commit 0352220
+     - GDS, sign-off FAIL
+     - +0.300 (sign-off -0.276)
+     - 0 (sign-off -1.584)
+     - +0.120 (sign-off +0.089)
+     - 0
+     - 0 (sign-off 120)
+     - 72,305 cells, die 4.141 mm2
+   * - R6
+     - R5 with margins and scan_en tree, commit 4ee157f
+     - GDS, timing checks only
+     - +0.508 (sign-off -0.058)
+     - 0 (sign-off -0.073)
+     - +0.117
+     - 0
+     - 0
+     - 72,305 cells, die 4.141 mm2
+   * - R7
+     - R6 with 0.8 ns margin and 3 um macro halo, commit aa66b51
+     - GDS, SIGNOFF PASS
+     - +0.755 (sign-off +0.137)
+     - 0 (sign-off 0)
+     - +0.122 (sign-off +0.120)
+     - 0
+     - 0 (sign-off 0)
+     - 72,305 cells, die 4.141 mm2
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
