@@ -1,0 +1,64 @@
+==================
+Project own checks
+==================
+
+These checks cover what the sign-off command does not measure. Each was run
+once on a deliberately bad input and failed there, and each passed on the
+layout of run R7 (commit aa66b51).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 30 22
+
+   * - Check
+     - What it holds
+     - Bad input and result
+     - R7
+   * - ``make check_floorplan`` (scripts/check_floorplan.tcl)
+     - utilization by the plan's rule, core aspect, macro rows and
+       orientation, corridors, gaps, mouths, street density, pin sides, eight
+       chains on their clocks, routing and grid layers
+     - placed DEF with ``u_head.u_bank_0`` flipped: ``MISS head lane 0 is MX,
+       plan R0``, exit 1
+     - 0 misses, utilization 0.520, street 53.8% dense
+   * - ``make check_placed`` (flow/check_placed.tcl)
+     - no unconstrained endpoint, macros fixed inside the core, on the grid and
+       apart, every supply pin on its net
+     - one macro moved off the core, one VDD pin cut, output-stream delays
+       removed: five misses, exit 1
+     - 16 macros, 0 misses
+   * - ``make check_clock`` (scripts/check_clock.tcl)
+     - core_clk insertion at most 3.0 ns and skew at most 0.6 ns over register
+       and SRAM clock pins, slow and fast corner
+     - one leaf clock buffer replaced by a delay cell: skew 1.094 ns at the slow
+       corner, exit 1
+     - 2.214 ns and 0.554 ns slow, 1.048 ns and 0.313 ns fast
+   * - ``make scan_shift`` (tests/scan_shift_tb.sv, scripts/scan_chains.py)
+     - a pattern shifted through every chain returns after exactly the chain's
+       length, every flop on a chain
+     - chain 3 cut at flop 551: tracer fault and 646 mismatches; SCE of a chain 7
+       flop tied low: 86 mismatches; SCAN SHIFT FAIL
+     - SCAN SHIFT PASS, chains of 1,142 or 1,143 flops and one of 75
+   * - ``make four_state`` (tests/four_state_tb.sv)
+     - no control output unknown after the resets, from unknown register states
+     - ``m_axis_tvalid`` undriven: ``m_axis_tvalid = z``; its flop with clock
+       and reset tied off: ``= x``; FOUR-STATE FAIL
+     - FOUR-STATE PASS
+   * - ``make equivalence`` (tools/equivalence.mk)
+     - the placed netlist equals the RTL with scan held off
+     - one NAND gate of the placed netlist turned into an AND: NOT-EQUIVALENT,
+       187 differing points, exit 1
+     - EQUIVALENT
+   * - testbench latency and throughput limits
+     - 17 cycles from the tlast beat to the packet's tlast beat, 3.0 bytes per
+       cycle
+     - with eight-entry head queues two runs read 18 cycles and failed
+     - worst 17 cycles, 3.203 bytes per cycle
+   * - model self-check (model/kce_model_check.sv)
+     - the model's output decodes back to its input
+     - ``+corrupt`` flips one output byte: MODEL CHECK FAIL
+     - not part of the layout run
+
+A known blind spot: the scan tracer does not look at SCE pins, which the shift
+simulation covers, and the four-state run passed a copy whose ``m_axis_tvalid``
+flop had only its reset tied off, which was not traced further.
