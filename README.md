@@ -39,6 +39,9 @@ Open, with their figures:
   the model's own estimate is 3.170.
 - Testbench: six mutants survive (runs/r7_signoff.rst), within the sign-off
   bars; each still needs a test that catches it.
+- Clock gating: the stage-1 token registers of the input and hash units (164
+  flops with an enable) are not behind a clock gate, against the plan's rule
+  for register groups of eight bits or more.
 - Not checked: the kit's extra DRC rules (left out, as the sign-off command's
   release bars do above 10,000 cells), metal density (the layout has no metal
   fill), and max and min RC in the own clock check, which times both corners on
