@@ -84,6 +84,15 @@ buffers and ties included. Each run has a short record beside this file.
      - 0
      - 0 (sign-off 0)
      - 72,305 cells, die 4.141 mm2
+   * - R8
+     - ``make signoff`` from a clean checkout of commit 96a42fc
+     - GDS, SIGNOFF PASS, own checks passed
+     - sign-off +0.137
+     - 0
+     - sign-off +0.120
+     - 0
+     - 0
+     - 72,305 cells, die 4.141 mm2
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1

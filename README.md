@@ -15,7 +15,10 @@ Integration Notes).
 
 The base revision is signed off: `signoff run signoff/kerry_ce.toml` gave
 SIGNOFF PASS on run R7, built from a clean checkout of commit aa66b51
-(runs/r7_signoff.rst). The RTL is frozen at that commit; the RTL files have not
+(runs/r7_signoff.rst). `make signoff` from a clean checkout of commit
+96a42fc (run R8) repeated it end to end in 28 minutes, with SIGNOFF PASS, the
+record check within 2% of R7, and every own check passed. The RTL is frozen
+at commit aa66b51; the RTL files have not
 changed since commit 2647c3f. The functional ECO revision is not started.
 
 Closed: specification, model, RTL and testbench at full size; constraints of
