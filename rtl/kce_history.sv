@@ -25,6 +25,7 @@ module kce_history #(
   input  logic [3:0]                     s5_c1_ok,
 
   output logic                           history_bubble_req,
+  output logic                           history_stall_req,
 
   output logic                           s8_valid,
   output logic [15:0]                    s8_pos,
@@ -546,7 +547,8 @@ module kce_history #(
   logic free_in_flight;
 
   assign free_in_flight = !(s1_valid && s1_count != 3'd0) || !(&line_data);
-  assign history_bubble_req = (|channel_hard) || ((|channel_soft) && !free_in_flight);
+  assign history_bubble_req = (|channel_soft) && !free_in_flight;
+  assign history_stall_req = |channel_hard;
 
   // token through the read stages
   logic        valid_6;

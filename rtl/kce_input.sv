@@ -14,6 +14,7 @@ module kce_input #(
   input  logic             file_mark_pending,
   input  logic             clear_busy,
   input  logic             bubble_req,
+  input  logic             stall_req,
   input  logic             s1_hold,
   input  logic             advance,
   output logic [8*WIN-1:0] s0_window,
@@ -192,8 +193,8 @@ module kce_input #(
   end
 
   // history and scrub bubbles wait while a buffered record end has no edge to spare, because
-  // the bubble would push its last group past the deadline
-  assign bubble_take = bubble_req && !bubble_defer;
+  // the bubble would push its last group past the deadline; a full write buffer never waits
+  assign bubble_take = (bubble_req && !bubble_defer) || stall_req;
 
   // stage 1 handshake
   logic s1_open;

@@ -49,6 +49,7 @@ module kerry_ce #(
   logic                      hist_reset_pending;
   logic                      hist_reset_taken;
   logic                      history_bubble_req;
+  logic                      history_stall_req;
   logic [2:0]                in_bytes_inc;
   logic [3:0]                link_read;
   logic [3:0][7:0]           link_read_addr;
@@ -177,6 +178,7 @@ module kerry_ce #(
     .file_mark_pending  (file_mark_pending),
     .clear_busy         (clear_busy),
     .bubble_req         (bubble_req),
+    .stall_req          (history_stall_req),
     .s1_hold            (s1_hold),
     .advance            (advance),
     .s0_window          (s0_window),
@@ -356,6 +358,7 @@ module kerry_ce #(
     .s5_c1              (s5_c1),
     .s5_c1_ok           (s5_c1_ok),
     .history_bubble_req (history_bubble_req),
+    .history_stall_req  (history_stall_req),
     .s8_valid           (s8_valid),
     .s8_pos             (s8_pos),
     .s8_count           (s8_count),
