@@ -44,7 +44,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=both_resets +verilator+rand+reset+2"
+      "+test=both_resets +verilator+rand+reset+2",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",
