@@ -195,15 +195,17 @@ names; flow items name the run record in runs/.
    * - DR-24
      - A match closed by the next group's lengths, with one bubble and two
        ``s1_hold`` cycles before that group enters S1, reaches the packer 15
-       cycles after its beat, against the bound of 13.
+       cycles after its beat, against the bound of 13. Measured: gapless
+       48-byte records whose groups put four distinct hashes into one head
+       bank reach the output tlast beat 18 to 23 cycles after the input tlast
+       beat, against 17 at the ports.
      - high
-     - Forced bubbles are deferred while a record's last group waits at S0,
-       the packer decides every window close in the cycle that finds it, and
-       the head queues hold twelve entries, so holds at record ends became
-       rare. The bound is met in every run, but no rule excludes two holds in
-       that interval, so the risk stays open.
-     - ``+test=latency``, ``+test=schemes`` (worst 16 cycles at the ports,
-       limit 17)
+     - Open. Forced bubbles are deferred while a record's last group waits
+       at S0, the packer decides every window close in the cycle that finds
+       it, and the head queues hold twelve entries, which meets the bound on
+       the mixed workload and every other case. Sustained writes into one
+       bank still fill its queue, and the holds that follow delay record ends.
+     - ``+test=latency`` (fails, listed in signoff/pending)
    * - DR-25
      - The latency check at the ports assumed two packer cycles after S9,
        while the packer needs four from its input register to the register
@@ -230,3 +232,13 @@ names; flow items name the run record in runs/.
      - ``scan_out`` is undefined outside shift (Kerry-CE Interface, Ports).
        The chains are checked by the scan shift simulation.
      - scan shift simulation on the final netlist of run R7
+   * - DR-28
+     - Three-byte records back to back, each copying recent bytes, keep one
+       copy verifying in every group while every forced bubble is deferred at
+       a record end, so the copy's eight-word write ring overwrites a word
+       still waiting for its bank.
+     - high
+     - The ring's hard limit of five words stalls the input and is never
+       deferred; only the soft bubble request waits for a record end.
+     - ``+test=latency`` (the ring's overflow assertion no longer fires)
+

@@ -81,8 +81,9 @@ acceptance of a record's tlast beat to its packet's tlast beat (Kerry-CE
 Interface, Latency at the ports). At one beat per cycle, at most 17 beats are
 accepted in that time. A skid of 18 beats (72 bytes) covers these and one more
 for the DMA buffer's own registered ready. The testbench has measured up to
-18 cycles where stage-1 holds fall in the interval (Kerry-CE Design Review,
-DR-24), so a skid of 19 beats covers the measured worst case.
+23 cycles where stage-1 holds fall in the interval (Kerry-CE Design Review,
+DR-24, records whose groups write four distinct hashes into one head bank), so
+a skid of 24 beats covers the measured worst case.
 
 The formatter receives one packet per record and one per File Mark, each
 ended by tlast. A core reset can cut an open packet without tlast, so the

@@ -579,7 +579,8 @@ do not hold yet. Words arrive at most one per two groups, because word ends
 are 8 positions apart, and a word is written into its bank in any cycle in
 which that bank does not read. A copy asks for one bubble when 3 words wait
 and no free slot is already on its way to the reads, and withholds the input
-outright at 5. A bubble requested at the arrival of a word lands six cycles
+outright at 5. The input may hold the first request back while a record's
+last group waits to enter S1, but never the second. A bubble requested at the arrival of a word lands six cycles
 later, so at most three more words arrive before it frees the copy: 5 + 3 = 8.
 A word is released at the edge that writes it, and a compare that read its
 slot before that edge takes the word's bytes from the ring, the source being
@@ -818,7 +819,9 @@ from the activity of the mixed-workload run.
 RTL freeze
 ==========
 
-The RTL is frozen at commit aa66b51, whose layout (run R7) was signed off.
-The RTL files are those of commit 2647c3f, with ``COMPARE_BYTES`` at 6. A later
+The RTL was frozen at commit aa66b51, whose layout (run R7) was signed off.
+A later testbench case found the write-ring overflow of design review DR-28,
+so the RTL changed once more, at commit 8fe3e4c, which is the frozen RTL now.
+``COMPARE_BYTES`` is 6. A later
 functional change comes as a patch to a copy, and the frozen design is rebuilt
 from these files.
