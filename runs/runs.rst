@@ -93,6 +93,15 @@ buffers and ties included. Each run has a short record beside this file.
      - 0
      - 0
      - 72,305 cells, die 4.141 mm2
+   * - R9
+     - write-ring stall fix and new testbench cases, commit af624f8
+     - GDS, SIGNOFF OPEN (latency run), own checks passed
+     - sign-off +0.289
+     - 0
+     - sign-off +0.122
+     - 0
+     - 0
+     - 72,760 cells, die 4.150 mm2
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
