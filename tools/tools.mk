@@ -3,7 +3,7 @@
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 
-# synthesis runs tools/synth.tcl; the SDC sources the sign-off helper from /opt/signoff
+# synthesis runs tools/synth.tcl; the SDC sources the sign-off command's procedures from /opt/signoff
 RUN_SYNTH = $(SYNTH_TOOL) --run-record $(FLOW_BUILD)/synth/run.json tools/synth.tcl
 SYNTH_SDC_DIR := /opt/signoff
 
