@@ -28,8 +28,10 @@ timing passed: setup +0.289 ns, hold +0.122 ns, 0 DRC markers, LVS 12 of 12,
 IR drop 0.12%, 106.1 mW, 72,760 cells. The verdict was SIGNOFF OPEN: bench,
 coverage, mutants and gatesim are open because of the latency run, and the
 record check failed on wire length (6.625 against 6.773 m recorded for R7)
-and excepted endpoints (7,808 against 7,804) until the figures of R9 were
-recorded in runs/signoff.csv.
+and excepted endpoints (7,808 against 7,804), because the RTL fix moved the
+layout. A second sign-off run of the same layout with ``--record`` wrote R9's
+figures to runs/signoff.csv and ended SIGNOFF OPEN, with 25 checks passed and
+bench, coverage, mutants and gatesim open on the latency run alone.
 
 ::
 
