@@ -6,7 +6,7 @@ Every layout run that decided something is listed here, failed ones too. Slack
 figures from the flow are the router's own estimates at the slow corner with
 5% derate and 0.26 ns of setup uncertainty; sign-off figures come from the
 sign-off command on extracted parasitics. Cell counts are those of synthesis,
-buffers and ties included. Each run has a short record beside this file.
+buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one).
 
 .. list-table:: Layout runs
    :header-rows: 1
