@@ -129,8 +129,11 @@ tlast beat, so a record that fits in one beat takes at least two cycles at the
 input. Records of one or two bytes, and records of five bytes or more sent in
 full beats, need no more output beats than input cycles. A first version of
 the change without this rule measured 18 cycles from the input tlast beat to
-the packet's tlast beat on gapless three-byte records, against the 17 cycles
-of the Kerry-CE Interface, section Latency at the ports, and 16 with it.
+the packet's tlast beat on gapless three-byte records, against the target of
+17 cycles at the ports (Kerry-CE Interface, section Latency at the ports), and
+16 with it. The rest cycle withholds input beats, not S0 to S1 transfers, so
+the worst case derived in the Kerry-CE Specification, section Latency, holds
+for the ECO revision unchanged.
 
 Verification
 ============
@@ -168,8 +171,10 @@ decoded back to its record, and the Reset 1 at the start of each packet is
 checked. The number of Reset 1 symbols is also counted after the gapless
 records and around each change of the bit. The gapless short records of
 ``+test=controls`` measure at most 16 cycles from the input tlast beat to the
-packet's tlast beat. ``+test=latency`` fails on the one-bank records exactly as
-in the base revision (Kerry-CE Design Review, DR-24).
+packet's tlast beat. On the one-bank records of ``+test=latency`` the
+figure to the packer input is 19 cycles, as in the base revision, which is
+within the testbench's bound of 21 and misses the 13-cycle goal (Kerry-CE
+Design Review, DR-24).
 
 Layout
 ======

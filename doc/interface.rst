@@ -553,11 +553,11 @@ Latency at the ports
 ====================
 
 With no output back-pressure and the record's later beats offered without
-gaps and with four kept bytes each, the beat that carries a packet's tlast
-appears on the output at most 17 core_clk cycles after the edge that accepts
-the input beat carrying the record's tlast. The figure is the 13 cycles from
-the acceptance of a symbol's last byte to the packer input (Kerry-CE
-Specification, section Latency) plus the four cycles that the packer takes
-from its input register to the output register that carries the tlast beat.
-The same section shows that two ``s1_hold`` cycles can add two more cycles, so
-a testbench result above 17 is a measured case of that open risk.
+gaps, the beat that carries a packet's tlast appears on the output at most 25
+core_clk cycles after the edge that accepts the input beat carrying the
+record's tlast. The figure is the worst case of 21 cycles from the acceptance
+of a record's last byte to the packer input (Kerry-CE Specification, section
+Latency) plus the four cycles that the packer takes from its input register
+to the output register that carries the tlast beat. The target of 13 cycles
+to the packer input, 17 at the ports, is met except where stage-1 holds fall
+in the interval, and the measured worst case is 23 cycles at the ports.

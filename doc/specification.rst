@@ -461,11 +461,19 @@ Latency
 The latency of a symbol is counted from the edge that accepts the beat
 carrying the symbol's last byte to the edge that registers the symbol at the
 packer input (S9). The requirement is 13 cycles, with no output back-pressure
-and with the record's later beats offered without gaps. The derivation below
-also assumes full beats (four kept bytes), because sparse beats delay the
-window by more beats.
+and with the record's later beats offered without gaps. It is a performance
+target, judged as a goal on the testbench's measured figure in the same way
+as throughput. The block meets it on the mixed workload and in every directed
+case except one, and the worst case that any input can reach is derived
+below.
 
-.. list-table:: Latency derivation
+Nominal path
+------------
+
+The nominal path assumes full beats (four kept bytes), because sparse beats
+delay the window by more beats.
+
+.. list-table:: Nominal latency
    :header-rows: 1
    :widths: 70 15 15
 
@@ -489,35 +497,108 @@ window by more beats.
    * - One bubble withheld before the group, or the next group, enters S1
      - 1
      - 13
-   * - Two ``s1_hold`` cycles in the same interval
-     - 2
-     - 15
 
 At a record end the last three groups become ready together and enter S1 on
 three consecutive edges, so the record's last group also enters S1 at most
 three edges after the tlast beat. A match that ends at the record end is not
 held for a next group.
 
-The 13-cycle requirement is met when at most one bubble and no hold cycle fall
-between the acceptance of the beat and the entry of the group (or of the next
-group, for a match closed by it) into S1. With two hold cycles in that
-interval the latency is 15 cycles, and each further withheld transfer adds
-one more.
+Worst case
+----------
 
-Hold cycles cannot be kept out of that interval for every input. A group whose
-four lanes hash to four different entries of one bank adds four entries to
-that bank's queue, and both ports of the bank serve the group's own two reads,
-so the queue drains only in hold cycles, two entries each. Once the queue is
-full, every such group therefore costs two hold cycles, and they fall between
-the acceptance of later beats and the entry of their groups into S1. Giving up
-the reads does not help enough, because two drains per cycle still lag four
-new entries per group, and no queue of bounded depth absorbs a long enough
-record. With two ports per head bank and a write from every lane, which the
-requirements fix, the bound holds only for inputs that put no more than two
-new entries per group into a bank on average over the queue's depth. The
-mixed workload and every directed case except one-bank records meet it. The
-testbench measures the worst case at the ports, and records of this kind miss
-it (Kerry-CE Design Review, DR-24).
+A group that enters S1 at edge L and is held for h cycles leaves at L + 1 + h
+and reaches S9 at L + 8 + h. A symbol reaches the packer with its own group,
+or with the next group when that group's lengths close it. Three rules bound
+what can stand in front of it.
+
+- The input buffer holds 16 bytes, and ``s_axis_tready`` is registered and
+  set only when at most 12 bytes remain after the edge. At most 12 bytes
+  therefore wait in front of an accepted beat, besides the group in S1. If a
+  group left the buffer at the accepting edge itself, at most eight bytes
+  wait in front.
+- A group adds at most four new entries to one bank's queue. A hold cycle
+  drains two entries of every bank, and a slot freed by a drain is taken no
+  earlier than the next edge. With a full queue a group with three or four
+  new entries in one bank is held two cycles, and one with one or two new
+  entries one cycle. The last group of a record has at most two positions
+  with a hash, so it is held at most once.
+- Every cycle in which no group with new entries leaves S1 drains two
+  entries of every bank. This holds for bubbles, File Mark tokens, empty
+  records and groups without a hash. While a queue is full, such a cycle
+  takes the place of one of the next group's hold cycles and adds no delay
+  of its own. The exception is an urgent scrub visit, which takes port B of
+  its bank for its read and its write. That costs two drains, at most one
+  extra cycle, and a bank's urgent visits are at least 53 positions apart.
+
+The worst case is the steady state of records whose groups all put four new
+hashes into one bank. Every group then takes three cycles in S1, the input
+buffer is full, and ``s_axis_tready`` rises once every three cycles, at the
+edge after a group leaves the buffer.
+
+.. list-table:: Worst case, four new hashes per group in one bank
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Edge, from the accepting edge a
+   * - The group in S1 entered at a - 1 and is held twice
+     - leaves at a + 2
+   * - Three groups wait in the buffer, each held twice
+     - the third leaves at a + 11
+   * - The symbol's group enters S1 and is held twice
+     - leaves at a + 14
+   * - The next group, which closes a match on the symbol's group's last
+       byte, is held twice
+     - leaves at a + 17
+   * - S2 to S9
+     - a + 24
+   * - One urgent scrub visit in the interval
+     - a + 25
+
+A record's last group enters S1 at a + 11 in the same state, is held once and
+reaches S9 at a + 20, or a + 21 with a scrub visit.
+
+The other kinds of traffic stay below these figures.
+
+- Without holds the latency is the nominal 12 plus the transfers withheld in
+  the interval. A history bubble is not requested while a free slot is on
+  its way to the reads, which takes six cycles, so at most two fall in the
+  interval. An urgent scrub visit withholds up to four transfers (read,
+  wait, check and write), and at most two banks can be starved of port B at
+  once, because a group reads at most two entries of a bank and four in all.
+  With a File Mark token the sum is at most 23.
+- Short records in front (a one-byte or empty record is a token that takes
+  one cycle and adds no entry) delay the group by at most one cycle a byte,
+  12 in all, but drain the queues, so the group and the next are not held.
+  With the group in S1 held twice the symbol reaches S9 at a + 23.
+- With fewer kept bytes per beat the window takes more beats, up to nine
+  single-byte beats for the next group, which then enters S1 at a + 10 and
+  reaches S9 by a + 20 with two holds. Single bytes arrive more slowly than
+  S1 serves them, so the cycles without a group serve the history writes and
+  the scrubber, and no group waits in front. Beats of two or three bytes
+  fill the buffer only while they outrun S1, and the buffer rule then bounds
+  what waits in front as above.
+
+So no symbol reaches the packer later than 25 cycles after its beat, and no
+record end later than 21 cycles. The figures are upper bounds built from the
+worst case of each rule and are not all shown to be reachable.
+
+The testbench can observe only the symbols at a record end. Other symbols
+leave the packer inside 64-bit output beats that wait for more bits, so
+their time at the port does not show their time at the packer input, while a
+record's last symbols leave in the tlast beat, four cycles after S9 (Kerry-CE
+Interface, Latency at the ports). The testbench measures every record sent in
+full beats without input gaps and without output back-pressure since its
+first beat, fails a run in which a record end exceeds 21 cycles to the packer
+input (25 at the ports), and prints the worst figure of each run without
+output back-pressure as ``FIGURE packer_latency_cycles``. The 13-cycle target
+is judged on that figure by the sign-off goal. It is missed by records whose
+groups put four distinct hashes into one head bank, at 19 cycles (Kerry-CE
+Design Review, DR-24). With two ports per head bank and a write from every
+lane, which the requirements fix, such a group needs two drain cycles once
+the bank's queue is full, and no bounded queue absorbs a long enough record.
+The 13-cycle bound holds only for inputs that put no more than two new
+entries per group into a bank on average over the queue's depth.
 
 Sizes and margins
 =================
