@@ -197,20 +197,27 @@ names; flow items name the run record in runs/.
        ``s1_hold`` cycles before that group enters S1, reaches the packer 15
        cycles after its beat, against the bound of 13. Measured: gapless
        48-byte records whose groups put four distinct hashes into one head
-       bank reach the output tlast beat 18 to 23 cycles after the input tlast
-       beat, against 17 at the ports.
+       bank reach the packer input 19 cycles after the input tlast beat (23
+       at the ports), against 13.
      - high
      - Open, and not reachable for every input with two-port head banks that
        every lane writes: a group with four new hashes in one bank needs two
        hold cycles once that bank's queue is full (Kerry-CE Specification,
-       Latency). Three changes reduced the holds and were kept: forced
-       bubbles wait while a record's last group is at S0, the packer decides
-       every window close in the cycle that finds it, and the queues grew
-       from four to eight and then twelve entries, which meets the bound on
-       the mixed workload and every other case. A fourth, a drain bubble
-       requested before a queue fills, cut throughput to 3.02 and 3.09 bytes
-       per cycle at thresholds of two and one free entries and was reverted.
-     - ``+test=latency`` (fails, listed in signoff/pending)
+       Latency, which derives a worst case of 25 cycles for any symbol and 21
+       for a record end). Three changes reduced the holds and were kept:
+       forced bubbles wait while a record's last group is at S0, the packer
+       decides every window close in the cycle that finds it, and the queues
+       grew from four to eight and then twelve entries, which meets the
+       bound on the mixed workload and every other case. A fourth, a drain
+       bubble requested before a queue fills, cut throughput to 3.02 and
+       3.09 bytes per cycle at thresholds of two and one free entries and
+       was reverted. The 13-cycle check moved from the testbench to the
+       sign-off goal on ``FIGURE packer_latency_cycles``, because the
+       sign-off command judges coverage, mutants and the netlist runs only on
+       a passing testbench. The testbench now fails a run above the derived
+       bound of 21, and the goal stays missed.
+     - ``+test=latency`` (passes the derived bound), goal
+       ``bench_max_packer_latency_cycles`` (missed, listed in signoff/pending)
    * - DR-25
      - The latency check at the ports assumed two packer cycles after S9,
        while the packer needs four from its input register to the register

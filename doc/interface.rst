@@ -167,10 +167,10 @@ driven by ``sg13g2_buf_4`` and loaded with 10 fF, or 20 fF on ``m_axis_*``.
    * - ``scan_en``
      - in
      - 1
-     - shift
-     - 10.0
+     - static
+     -
      - south
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, held at 1 in shift and 0 in functional mode
    * - ``scan_mode``
      - in
      - 1

@@ -20,4 +20,4 @@ $(ECO_SOURCES): build/eco/src.inputs
 eco-src: $(ECO_SOURCES)
 
 eco-function: $(ECO_SOURCES)
-	signoff run signoff/kerry_ce_eco.toml --only lock,design,bench --out build/signoff/eco_function -j $(SIGNOFF_CORES)
+	signoff run signoff/kerry_ce_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(SIGNOFF_CORES)
