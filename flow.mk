@@ -192,4 +192,5 @@ include tools/equivalence.mk
 signoff/kerry_ce.sources.toml: $(FINAL_DIR)/$(DESIGN_TOP).def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 include tools/netlist_sims.mk
+include tools/unit_cells.mk
 include clock_check.mk

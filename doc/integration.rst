@@ -88,11 +88,47 @@ functional constraints without the driving cell, with ``scan_en`` and
 setup arcs and no hold arcs, because the constraints cut hold on them. Shift
 timing at the chip needs the netlist, the SPEF and ``kerry_ce_shift.sdc``.
 
-The kit has one set of extraction rules, so one SPEF serves both corners and
-both Liberty views rest on it. Sign-off times the slow corner with 1.12 times
-the nominal wire capacitance, so the slow view can be slightly optimistic on
-port paths with long wires. That difference has not been measured at the
-ports.
+Both Liberty views rest on the flow's own extraction at nominal wire
+capacitance, and one SPEF serves both corners. Sign-off extracts afresh with
+the kit's rules and times the slow corner with 1.12 times the wire
+capacitance, so the slow view is optimistic against sign-off. The table gives
+how far the arcs of the slow view of the base layout (run R11) move when it is
+written from the flow's SPEF with the capacitance scaled alone, and from
+sign-off's own slow parasitics. The arcs are compared at the table points that
+both views share.
+
+.. list-table:: Slow view arcs against sign-off's slow parasitics
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arcs
+     - Flow's SPEF, capacitance times 1.12 (ns)
+     - Sign-off's slow parasitics (ns)
+   * - ``core_clk`` insertion delay (clock tree path), latest
+     - +0.07 to +0.08
+     - +0.19 to +0.23
+   * - ``core_clk`` minimum period, 7.906 ns in the view
+     - +0.54
+     - +0.50
+   * - clock to ``m_axis_*`` outputs
+     - +0.07 to +0.12
+     - +0.16 to +0.24
+   * - clock to ``s_axis_tready``
+     - +0.19 to +0.21
+     - +0.30 to +0.33
+   * - setup of ``s_axis_*`` and ``m_axis_tready``
+     - -0.01 to +0.09
+     - -0.10 to +0.04
+   * - hold of ``s_axis_*`` and ``m_axis_tready``
+     - -0.04 to +0.05
+     - +0.04 to +0.13
+   * - every ``reg_clk`` arc and the ``reg_clk`` tree
+     - within 0.04
+     - within 0.03
+
+Setup on the inputs can shrink, because the clock at the capturing registers
+is delayed more than the data. A chip that times the block from the slow view
+should allow for the right-hand column.
 
 The abstract blocks every layer that the block uses over its whole area,
 TopMetal1 included, and leaves TopMetal2 free. The chip's router reaches the

@@ -10,7 +10,7 @@ controller. It takes record data from the host DMA buffer on a 32-bit
 AXI4-Stream, finds matches in a 1 KB history with four byte lanes, and sends an
 ECMA-321 SLDC stream to the formatter on a 64-bit AXI4-Stream. It is one flat
 block in IHP SG13G2, clocked at 115 MHz (``core_clk``, 8.695 ns), with 16 SRAM
-macros and about 30,000 standard cells. A register port on a separate clock
+macros and about 73,000 standard cells. A register port on a separate clock
 (``reg_clk``, 50 MHz) holds the mode, the fallback thresholds and the counters.
 The ports, the registers and the reset behaviour are specified in the Kerry-CE
 Interface.
@@ -638,15 +638,129 @@ Utilization and core size
 -------------------------
 
 Utilization is the standard-cell area plus the macro area, divided by the core
-area, and is set to 52% on the synthesized netlist. With an estimated
-0.54 mm2 of cells (about 4,500 flops as scan flops) and 0.988 mm2 of macros,
-the core is 1.528 / 0.52 = 2.94 mm2, which at 1.5:1 is about 2,100 x 1,400 um.
-The first synthesis gave about 64,000 cells at W = 8 with four-entry head
-queues, so the plan's 30,000 is exceeded at every legal width. With the final
-twelve-entry queues, synthesis gives 75,000 cells at W = 8 and 72,300 at
-W = 6, and W = 6 is the width nearest the planned count. The throughput rules
-above do not depend on it. The core is sized from the synthesized area by the
-52% rule at 1.5:1 (the figures are in the README).
+area, and is set to 52% on the synthesized netlist. The plan estimated about
+30,000 cells, 0.54 mm2 with about 4,500 flops as scan flops, and a core of
+about 2,100 x 1,400 um. That estimate is corrected here. The first synthesis
+gave about 64,000 cells at W = 8 with four-entry head queues, so 30,000 is
+exceeded at every legal width. With the final twelve-entry queues, synthesis
+gives 75,000 cells at W = 8 and 72,760 at W = 6 (68,693 logic cells without
+buffers and ties, 8,075 flops), and W = 6 is the width nearest the plan. The
+corrected estimate is about 73,000 cells. The table below shows where they
+sit: the head unit's write queues with their look-ups, the history unit's
+write rings and window line, and the packer hold 79% of them. The
+throughput rules above do not depend on the width. The core is sized from the
+synthesized area by the 52% rule at 1.5:1, 2469.12 x 1644.30 um.
+
+Cells per unit
+--------------
+
+At W = 6, synthesis of the flat block gives 72,760 cells with buffers and
+ties, 68,693 of them logic cells. The flat netlist names only its registers by
+unit, so the counts below come from a second synthesis run that keeps every
+module and builds it within its own borders (``make unit_cells``). That run
+gives 74,154 cells, which is 1,394 (1.9%) more than the flat run because no
+logic is merged across module borders. Both runs have the same 8,075 flops.
+Shares are of the 74,154 cells, and SRAM macros are not counted.
+
+.. list-table:: Cells per unit at W = 6, modules kept
+   :header-rows: 1
+   :widths: 12 24 9 7 7 41
+
+   * - Unit
+     - Module (instance)
+     - Cells
+     - Share
+     - Flops
+     - Main structures
+   * - head
+     - ``kce_head`` (``u_head``)
+     - 23,984
+     - 32.3%
+     - 1,739
+     - four 12-entry write queues (432 index, 768 value and 48 valid flops)
+       and their look-ups, in which every lane of the S1 group compares its
+       9-bit index against all 48 entries and ORs out the value of a hit,
+       the scrubber's compare against each entry, free-entry and drain
+       selection, read grants, scrubber and clear pass
+   * - history
+     - ``kce_history`` (``u_history``), without the compares
+     - 19,570
+     - 26.4%
+     - 3,539
+     - four 8-word write rings (2,048 flops), the selection of each compare's
+       two words from its ring or its read registers (512 flops), the
+       lookahead line that carries the WIN-byte window from S2 to S7 (432
+       flops), word ages and copy assignment, 261 clock gates, the eight SRAM
+       wrappers (1,212 cells)
+   * - compare
+     - ``kce_compare`` (``u_history.u_compare_0`` to ``u_compare_3``)
+     - 2,329
+     - 3.1%
+     - 0
+     - four W-byte compares, each with the choice of source bytes for
+       distances below W and the cut at the record end
+   * - pack
+     - ``kce_pack`` (``u_pack``)
+     - 14,779
+     - 19.9%
+     - 1,092
+     - two-entry input queue (286 flops), cost counters with a scheme
+       decision per symbol slot, the symbol fields and their merge into one
+       bit vector, the 192-bit output buffer and the output beat
+   * - chain
+     - ``kce_chain`` (``u_chain``)
+     - 3,762
+     - 5.1%
+     - 432
+     - chain-update loop, validity windows of c0, link write data and read
+       address
+   * - link
+     - ``kce_link`` (``u_link``)
+     - 3,388
+     - 4.6%
+     - 400
+     - link read arbitration, c1 and its validity, four SRAM wrappers
+   * - input
+     - ``kce_input`` (``u_input``)
+     - 2,718
+     - 3.7%
+     - 323
+     - tkeep packing into a 16-byte slot buffer, group former, S1 window,
+       bubbles
+   * - select
+     - ``kce_select`` (``u_select``)
+     - 1,525
+     - 2.1%
+     - 188
+     - greedy parse, match state across groups
+   * - registers
+     - ``kce_regs`` (``u_regs``), ``kce_reg_port`` (``u_reg_port``)
+     - 1,447
+     - 2.0%
+     - 310
+     - four 32-bit counters, WINDOW and MARGIN, the register port's held
+       request and read data with their synchronizers
+   * - hash
+     - ``kce_hash`` (``u_hash``)
+     - 232
+     - 0.3%
+     - 48
+     - four 11-bit hashes and their S1 registers
+   * - top level
+     - ``kerry_ce`` and both ``kce_reset_sync``
+     - 420
+     - 0.6%
+     - 4
+     - bubble and hold signals between units, the reset synchronizers
+   * - total
+     -
+     - 74,154
+     - 100%
+     - 8,075
+     -
+
+The head and history units hold 62% of the cells. The four compares are
+2,329 cells, about a tenth of the history unit.
 
 Age limit
 ---------

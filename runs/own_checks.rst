@@ -29,9 +29,13 @@ layout of run R7 (commit aa66b51).
      - 16 macros, 0 misses
    * - ``make check_clock`` (scripts/check_clock.tcl)
      - core_clk insertion at most 3.0 ns and skew at most 0.6 ns over register
-       and SRAM clock pins, slow and fast corner
+       and SRAM clock pins, slow and fast corner, each on an extraction with
+       the kit's rules and sign-off's wire capacitance for the corner (1.12
+       and 0.88 times nominal)
      - one leaf clock buffer replaced by a delay cell: skew 1.094 ns at the slow
-       corner, exit 1
+       corner, exit 1. On corner parasitics (R11 base layout, fast corner):
+       insertion limit set to 1.0 ns, ``MISS`` at 1.068 ns, exit 1; the placed
+       DEF without wires, ``MISS corner SPEF not read``, exit 1
      - 2.214 ns and 0.554 ns slow, 1.048 ns and 0.313 ns fast
    * - ``make scan_shift`` (tests/scan_shift_tb.sv, scripts/scan_chains.py)
      - a pattern shifted through every chain returns after exactly the chain's
@@ -73,3 +77,8 @@ RTL (proved unequal), and the first replay of the throttle, whose gate read an
 inverted net (proved unequal at ``s_axis_tready``, run R10). The patched
 testbench failed on the unpatched RTL (33 errors) and on the patched RTL
 without the trigger (32 errors). Results on the release layout are in run R11.
+
+The R7 and R11 clock figures were taken on the flow's SPEF at nominal wire
+capacitance. On corner parasitics both R11 layouts miss the skew limit at the
+slow corner, 0.618 ns, and pass the rest (record: R11 layouts, clock check on
+corner parasitics).

@@ -7,6 +7,8 @@ figures from the flow are the router's own estimates at the slow corner with
 5% derate and 0.26 ns of setup uncertainty; sign-off figures come from the
 sign-off command on extracted parasitics. Cell counts are those of synthesis,
 buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one).
+The clock check of the R11 layouts on corner parasitics, which changed no
+layout, has a record of its own.
 
 .. list-table:: Layout runs
    :header-rows: 1

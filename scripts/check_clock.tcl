@@ -3,8 +3,11 @@ set skew_limit 0.6
 set limited_clock core_clk
 set checked_clocks {core_clk reg_clk}
 set macro_clock_pins {A_CLK B_CLK}
+# sign-off's corner parasitics: the extracted wire capacitance times these
+set wire_cap_scale {slow 1.12 fast 0.88}
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count $thread_count
 
 set misses 0
 proc miss {text} {
@@ -25,7 +28,7 @@ proc give_up {text} {
 }
 
 # inputs
-foreach name {CLOCK_CORNER CLOCK_DEF CLOCK_SPEF CLOCK_SDC} {
+foreach name {CLOCK_CORNER CLOCK_DEF CLOCK_SDC} {
   if {![info exists ::env($name)]} {
     give_up "$name is not set"
   }
@@ -34,6 +37,10 @@ set corner $::env(CLOCK_CORNER)
 if {![dict exists $cell_libs $corner]} {
   give_up "corner $corner is none of [dict keys $cell_libs]"
 }
+if {![dict exists $wire_cap_scale $corner]} {
+  give_up "no wire capacitance scale for corner $corner"
+}
+set cap_scale [dict get $wire_cap_scale $corner]
 set libs [list $platform_dir/lib/[dict get $cell_libs $corner]]
 foreach master $sram_masters {
   lappend libs [sram_view lib $master[dict get $sram_lib_suffix $corner]]
@@ -42,7 +49,8 @@ set lefs [list $tech_lef $cell_lef]
 foreach master $sram_masters {
   lappend lefs [sram_view lef $master.lef]
 }
-foreach file [list $::env(CLOCK_DEF) $::env(CLOCK_SPEF) $::env(CLOCK_SDC) {*}$libs {*}$lefs] {
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+foreach file [list $::env(CLOCK_DEF) $::env(CLOCK_SDC) $rcx_rules {*}$libs {*}$lefs] {
   if {![file readable $file]} {
     give_up "missing $file"
   }
@@ -61,8 +69,23 @@ foreach lib $libs {
 set clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+
+# corner parasitics
+# The flow's SPEF comes from the router's own extractor, which gives the clock
+# tree about 0.15 ns less insertion delay, so the check extracts afresh with
+# the kit's rules and scales the wire capacitance as sign-off does per corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+adjust_rc -res_factor 1.0 -cc_factor $cap_scale -gndc_factor $cap_scale
+close [file tempfile corner_spef]
+write_spef $corner_spef
+puts [format "     parasitics %s: extracted with %s, wire capacitance times %.2f" $corner [file tail $rcx_rules] $cap_scale]
 # Parasitics are read after the constraints, because a load set later is timed wrongly until the SPEF is read again.
-read_spef $::env(CLOCK_SPEF)
+set spef_status [catch {read_spef $corner_spef} spef_error]
+file delete $corner_spef
+if {$spef_status} {
+  give_up "corner SPEF not read: $spef_error"
+}
 
 # sinks: register and macro clock pins
 set sinks {}
