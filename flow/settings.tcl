@@ -118,7 +118,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 6
 set cts_cluster_diameter 60
-set cts_max_skew 0.4
+# 0.4 left 0.618 ns of skew on sign-off's slow parasitics, against the 0.6 ns cap
+set cts_max_skew 0.25
 # options of the router's own tree builder, filled in by its hook
 set cts_router_options {}
 

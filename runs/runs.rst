@@ -122,6 +122,15 @@ layout, has a record of its own.
      - 0
      - 0
      - 72,760 cells, die 4.150 mm2; ECO 13 cells more
+   * - R12
+     - tree builder's skew bound 0.25 ns in place of 0.4, commit 6c674d2 and the setting
+     - GDS, sign-off timing groups only
+     - +0.823 (sign-off +0.264)
+     - 0
+     - +0.127 (sign-off +0.124)
+     - 0
+     - not run
+     - 72,760 cells, die 4.150 mm2
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
