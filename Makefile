@@ -34,3 +34,4 @@ signoff: finish eco signoff/kerry_ce.sources.toml
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks equivalence
 	$(MAKE) eco-own-checks
+include tests/latency_probe.mk

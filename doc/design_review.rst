@@ -209,9 +209,12 @@ names; flow items name the run record in runs/.
        decides every window close in the cycle that finds it, and the queues
        grew from four to eight and then twelve entries, which meets the
        bound on the mixed workload and every other case. A fourth, a drain
-       bubble requested before a queue fills, cut throughput to 3.02 and
-       3.09 bytes per cycle at thresholds of two and one free entries and
-       was reverted. The 13-cycle check moved from the testbench to the
+       bubble requested before a queue fills, was reverted. Rebuilt on the
+       frozen RTL, it gave 3.172 and 3.177 bytes per cycle at thresholds of
+       two and one free entries, left the one-bank records at 23 cycles at
+       the ports, because a held stage 1 takes no bubble, and at two free
+       entries failed ``+test=both_resets`` (record "DR-24 drain bubble
+       attempt" in runs/). The 13-cycle check moved from the testbench to the
        sign-off goal on ``FIGURE packer_latency_cycles``, because the
        sign-off command judges coverage, mutants and the netlist runs only on
        a passing testbench. The testbench now fails a run above the derived
@@ -262,3 +265,16 @@ names; flow items name the run record in runs/.
      - While the bit is 1, ``s_axis_tready`` is low in the cycle after every
        accepted tlast beat (Kerry-CE ECO Revision, Latency).
      - ``+test=controls`` of the ECO revision (worst 16 cycles)
+   * - DR-30
+     - A latency probe bound into the RTL saw up to eight scrub bubbles
+       between a symbol's beat and its group's entry into S1. The scrub
+       bubble request is the OR of the banks' urgent flags, so it stays up
+       while the scrubber waits for its read data and checks it, two cycles
+       in which it needs no port, and a visit withholds up to five transfers
+       where two would serve its read and write.
+     - low
+     - Not changed in the frozen RTL. It costs throughput and latency on
+       data that starves a bank's port B, and the latency derivation counts
+       five transfers a visit (Kerry-CE Specification, Latency). Asking only
+       in the read and write states would take three of them off.
+     - latency probe (record "DR-24 drain bubble attempt" in runs/)

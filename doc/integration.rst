@@ -489,8 +489,9 @@ and a record's later beats offered without gaps, the latency has the bounds
 below (Kerry-CE Specification, section Latency, and Kerry-CE Interface,
 section Latency at the ports). A figure at the ports counts from the edge that
 accepts the input beat carrying a record's tlast to the output beat carrying
-its packet's tlast, and it adds the packer's four cycles from its input
-register to the output register to the figure at the packer input.
+its packet's tlast, and it adds the packer's three to five cycles from its
+input register to the output register that carries the tlast beat (four
+nominally) to the figure at the packer input.
 
 .. list-table:: Latency in core_clk cycles
    :header-rows: 1
@@ -510,11 +511,11 @@ register to the output register to the figure at the packer input.
      - Kerry-CE Specification, Latency
    * - derived worst case, record end
      - 21
-     - 25
+     - 26
      - Kerry-CE Specification, Latency
    * - measured, records whose groups put four distinct hashes into one head
        bank
-     - 19
+     - 19 (20 by the probe)
      - 23
      - Kerry-CE Design Review, DR-24
    * - measured, ECO revision, gapless short records with RECORD_RESET at 1
@@ -525,17 +526,17 @@ register to the output register to the figure at the packer input.
 The 13-cycle target is met on the mixed workload and in every directed case
 except the one-bank records of DR-24. The coverage, mutant and netlist checks
 are judged only on a passing testbench, so the testbench now fails a record
-end only beyond the derived 21 cycles (25 at the ports), and the target is
+end only beyond the derived 21 cycles (26 at the ports), and the target is
 judged as the sign-off goal ``bench_max_packer_latency_cycles`` of at most 13,
 which the measured 19 cycles miss. Run R11 predates that change and held the
 ports to 17 cycles.
 
 The DMA buffer's skid is sized from the bound at the ports. The interval from
 the acceptance of a record's tlast beat to its packet's tlast beat is at most
-25 cycles, so at most 25 beats are accepted in it at one beat per cycle. A
-skid of 26 beats (104 bytes) covers these and one more for the DMA buffer's
-own registered ready. The 25 cycles are an upper bound built from the worst case of each
-rule, and not every step is shown to be reachable. The number of beats
+26 cycles, so at most 26 beats are accepted in it at one beat per cycle. A
+skid of 27 beats (108 bytes) covers these and one more for the DMA buffer's
+own registered ready. The 26 cycles are an upper bound built from the worst
+case of each rule, and not every step is shown to be reachable. The number of beats
 accepted in that interval was not measured.
 
 The formatter receives one packet per record and one per File Mark, each

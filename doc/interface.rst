@@ -553,11 +553,14 @@ Latency at the ports
 ====================
 
 With no output back-pressure and the record's later beats offered without
-gaps, the beat that carries a packet's tlast appears on the output at most 25
+gaps, the beat that carries a packet's tlast appears on the output at most 26
 core_clk cycles after the edge that accepts the input beat carrying the
 record's tlast. The figure is the worst case of 21 cycles from the acceptance
 of a record's last byte to the packer input (Kerry-CE Specification, section
-Latency) plus the four cycles that the packer takes from its input register
-to the output register that carries the tlast beat. The target of 13 cycles
-to the packer input, 17 at the ports, is met except where stage-1 holds fall
-in the interval, and the measured worst case is 23 cycles at the ports.
+Latency) plus the packer's time from its input register to the output
+register that carries the tlast beat. That time is three cycles when the
+record's tail fits one output beat, four when it needs two and five when it
+needs three, which is the most that the packer's buffer holds. The target of
+13 cycles to the packer input, 17 at the ports with the nominal four packer
+cycles, is met except where stage-1 holds fall in the interval, and the
+measured worst case is 23 cycles at the ports.

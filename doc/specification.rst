@@ -566,10 +566,16 @@ The other kinds of traffic stay below these figures.
 - Without holds the latency is the nominal 12 plus the transfers withheld in
   the interval. A history bubble is not requested while a free slot is on
   its way to the reads, which takes six cycles, so at most two fall in the
-  interval. An urgent scrub visit withholds up to four transfers (read,
-  wait, check and write), and at most two banks can be starved of port B at
-  once, because a group reads at most two entries of a bank and four in all.
-  With a File Mark token the sum is at most 23.
+  interval. An urgent scrub visit withholds up to five transfers, because
+  the request stays up from the cycle that finds the bank urgent through
+  the read, the wait, the check and the write (Kerry-CE Design Review,
+  DR-30). A bank's urgent visits are at least 53 positions apart, so each
+  bank has at most one in the interval. The bound takes at most two of them,
+  because the bubbles of one visit give port B to every other bank that has
+  fewer than two entries waiting, so the visits of banks that starve
+  together end together. This step is argued and not proved, and the probe
+  below saw at most eight scrub bubbles in one interval. With a File Mark
+  token the sum is at most 25.
 - Short records in front (a one-byte or empty record is a token that takes
   one cycle and adds no entry) delay the group by at most one cycle a byte,
   12 in all, but drain the queues, so the group and the next are not held.
@@ -584,18 +590,29 @@ The other kinds of traffic stay below these figures.
 
 So no symbol reaches the packer later than 25 cycles after its beat, and no
 record end later than 21 cycles. The figures are upper bounds built from the
-worst case of each rule and are not all shown to be reachable.
+worst case of each rule and are not all shown to be reachable. A probe bound
+into the RTL under the testbench (``tests/latency_probe.sv``, record
+"DR-24 drain bubble attempt" in runs/) measured every symbol and found at most
+21 cycles to S9 for a symbol and 20 for a record end, both in
+``+test=latency``. The worst symbol of the mixed workload took 20 cycles,
+behind three holds and five bubbles of one urgent scrub visit.
 
 The testbench can observe only the symbols at a record end. Other symbols
 leave the packer inside 64-bit output beats that wait for more bits, so
-their time at the port does not show their time at the packer input, while a
-record's last symbols leave in the tlast beat, four cycles after S9 (Kerry-CE
-Interface, Latency at the ports). The testbench measures every record sent in
-full beats without input gaps and without output back-pressure since its
-first beat, fails a run in which a record end exceeds 21 cycles to the packer
-input (25 at the ports), and prints the worst figure of each run without
-output back-pressure as ``FIGURE packer_latency_cycles``. The 13-cycle target
-is judged on that figure by the sign-off goal. It is missed by records whose
+their time at the port does not show their time at the packer input. A
+record's last symbols leave in the tlast beat. The packer registers a group's
+fields one edge after S9, its bit vector at the next edge and its first
+output beat at the third, and a record's tail fills at most the three beats
+of the packer's 192-bit buffer, so the tlast beat leaves three to five cycles
+after S9, nominally four (Kerry-CE Interface, Latency at the ports). The
+testbench measures every record sent in full beats without input gaps and
+without output back-pressure since its first beat. It fails a run in which a
+record end exceeds the derived 21 cycles plus five, 26 cycles at the ports,
+and prints the worst port figure less the nominal four cycles of each run
+without output back-pressure as ``FIGURE packer_latency_cycles``. That figure
+reads one cycle below the time to S9 when the tail fits one beat, and one
+above when it needs three. The 13-cycle target is judged on that figure by
+the sign-off goal. It is missed by records whose
 groups put four distinct hashes into one head bank, at 19 cycles (Kerry-CE
 Design Review, DR-24). With two ports per head bank and a write from every
 lane, which the requirements fix, such a group needs two drain cycles once
@@ -874,6 +891,19 @@ Register groups of eight bits or more with an enable are clock gated
 through ``kce_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``).
 This covers the pipeline registers on ``advance``, the head queues, the write
 buffers, the register file and the counters.
+
+The stage-1 token registers of ``kce_input`` and ``kce_hash`` (147 bits in the
+RTL, 146 flops in the layout, loaded on ``s1_load``) are kept as enable flops,
+as an exception to this rule. On the mixed workload ``s1_load`` is high in
+77.7% of core_clk cycles, so a gate could stop their clock in about one cycle
+in five. In the layout of run R11 these flops drew 0.91 mW and the logic in
+front of their data inputs 0.26 mW, of 106.1 mW. Two trial layouts with the
+registers gated saved 0.26 to 0.37 mW in the flops and their input logic,
+the two gates and their subtrees cost about what the ungated tree no longer
+drew, and the layouts needed 0.9 to 1.0 mW more buffer and logic power
+elsewhere, so the total rose by 0.43 to 0.56 mW. The gate also delays the
+launch of ``s1_hash`` into the head banks by 0.14 ns (record "Stage-1 clock
+gating trial" in runs/).
 
 Scan is full. Each flop is replaced by its scan twin after the floorplan,
 and eight chains are stitched by location after global placement. Chains 0 to
