@@ -26,7 +26,8 @@ eco-own-checks: eco
 
 # hand-off views of the ECO's layout; its layout comes from the ECO stage, never from the base stages
 eco-handoff: eco
-	$(MAKE) handoff FLOW_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/finish.odb -o $(ECO_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) handoff FLOW_BUILD=$(ECO_BUILD) HANDOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_DIR=build/signoff/$(DESIGN_TOP)_eco \
+	  HANDOFF_ECO_LOGS="$(ECO_BUILD)/logs/edits.log $(ECO_BUILD)/logs/eco.log" -o $(ECO_BUILD)/finish.odb -o $(ECO_FINAL)/$(DESIGN_TOP).gds
 
 # the whole sign-off from a clean checkout: both revisions to GDS, the command, then the own checks
 signoff: finish eco signoff/kerry_ce.sources.toml

@@ -90,36 +90,88 @@ endef
 $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/finish.odb $(FLOW_BUILD)/sg13g2.lyt
 	$(call merge_gds,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,$(FLOW_BUILD)/logs/merge_gds.log)
 
-# hand-off views of the finished block
-HANDOFF_DIR := $(FLOW_BUILD)/handoff
+# hand-off views of the finished block, in a folder named after the revision;
+# the GDS top cell, the module and the Liberty cell stay kerry_ce
+HANDOFF_NAME ?= $(DESIGN_TOP)_base
+SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
+HANDOFF_DIR := $(FLOW_BUILD)/handoff/$(HANDOFF_NAME)
+HANDOFF_BASE := $(HANDOFF_DIR)/$(HANDOFF_NAME)
 HANDOFF_CORNERS := slow fast
-HANDOFF_SCRIPTS := flow/abstract.tcl flow/timing_model.tcl flow/reports.tcl
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .v .lef .spef _func.sdc _shift.sdc $(HANDOFF_CORNERS:%=_%.lib))
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/abstract.tcl flow/timing_model.tcl flow/reports.tcl flow/handoff_spef.tcl scripts/handoff_sdc.tcl
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_BASE)_$(mode)_%.sdc))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_BASE),.gds .v .lef $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib)) $(HANDOFF_SDCS)
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
 MODEL_SDC := $(FLOW_BUILD)/timing_model.sdc
+NOMINAL_SPEF := $(FLOW_BUILD)/handoff_nominal.spef
+
+# Sign-off times each corner on its own extraction of the layout with the
+# wire capacitance scaled in the SPEF's C_UNIT, so the corner SPEFs are made
+# the same way. The router's extraction reads about 2% more capacitance than
+# the open extractor that sign-off runs, so the hand-off SPEF comes from the
+# open extractor and the hand-off timing agrees with sign-off.
+HANDOFF_CAP_SCALES := slow:1.12 fast:0.88
+RUN_OPENROAD = openroad -exit -no_splash -threads 4
+RUN_STA = sta -no_splash -threads 4 -exit
 
 $(FLOW_BUILD)/handoff.inputs: FORCE $(FINAL_DIR)/$(DESIGN_TOP).gds
-	$(call inputs_hash,$(FLOW_SCRIPTS) $(HANDOFF_SCRIPTS) $(sort $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc) \
-	  $(FLOW_BUILD)/finish.odb $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).spef,$(HANDOFF_CORNERS))
+	$(call inputs_hash,$(FLOW_SCRIPTS) $(HANDOFF_SCRIPTS) $(sort $(FLOW_SDC) $(HANDOFF_MODES:%=constraints/%.sdc)) \
+	  $(FLOW_BUILD)/finish.odb $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).def,$(HANDOFF_NAME) $(HANDOFF_CAP_SCALES))
 
 # The timing views are written from a copy of the SDC without the library
 # driving cell, so that no port arc carries the driver's delay.
 $(HANDOFF_VIEWS) &: $(FLOW_BUILD)/handoff.inputs
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(FLOW_BUILD)/logs $(HANDOFF_DIR)
+	HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def HANDOFF_SPEF=$(NOMINAL_SPEF) \
+	$(RUN_OPENROAD) flow/handoff_spef.tcl > $(FLOW_BUILD)/logs/handoff_spef.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/handoff_spef.log; false)
+	for pair in $(HANDOFF_CAP_SCALES); do \
+	  sed "0,/^\*C_UNIT .*/s//*C_UNIT $${pair#*:} PF/" $(NOMINAL_SPEF) > $(HANDOFF_BASE)_$${pair%%:*}.spef || exit 1; \
+	done
 	sed '/^set_driving_cell .*-lib_cell/d' $(FLOW_SDC) > $(MODEL_SDC)
-	INPUT_DB=$(FLOW_BUILD)/finish.odb SDC_FILE=$(FLOW_SDC) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) INPUT_DB=$(FLOW_BUILD)/finish.odb SDC_FILE=$(FLOW_SDC) \
 	$(RUN_PNR) flow/abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/abstract.log; false)
 	for corner in $(HANDOFF_CORNERS); do \
-	  TIMING_CORNER=$$corner INPUT_DB=$(FLOW_BUILD)/finish.odb SDC_FILE=$(MODEL_SDC) \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) TIMING_CORNER=$$corner INPUT_DB=$(FLOW_BUILD)/finish.odb SDC_FILE=$(MODEL_SDC) \
 	  $(RUN_PNR) flow/timing_model.tcl > $(FLOW_BUILD)/logs/timing_model_$$corner.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD)/logs/timing_model_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	cp $(FINAL_DIR)/$(DESIGN_TOP).spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
-	cp constraints/func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def HANDOFF_SPEF=$(HANDOFF_BASE)_$$corner.spef \
+	  HANDOFF_MODE_SDC=constraints/$$mode.sdc HANDOFF_SDC=$(HANDOFF_BASE)_$${mode}_$$corner.sdc \
+	  $(RUN_OPENROAD) scripts/handoff_sdc.tcl > $(FLOW_BUILD)/logs/handoff_sdc_$${mode}_$$corner.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/logs/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_BASE).gds
 	@grep -hE '^(slow|fast): wns' $(FLOW_BUILD)/logs/timing_model_*.log
+	@grep -hE '^(func|shift) (slow|fast): ' $(FLOW_BUILD)/logs/handoff_sdc_*.log
 
-handoff: $(HANDOFF_VIEWS)
+# Each hand-off SDC is timed in a fresh session with the hand-off netlist and
+# SPEF and the kit's Liberty alone, and must give sign-off's slack.
+HANDOFF_TIMING_LOGS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(FLOW_BUILD)/logs/handoff_timing_$(mode)_%.log))
+
+$(HANDOFF_REPORTS)/timing_check.txt: $(HANDOFF_VIEWS) $(SIGNOFF_DIR)/report.json scripts/handoff_timing.tcl scripts/handoff_reports.py
+	@mkdir -p $(FLOW_BUILD)/logs $(@D)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_NETLIST=$(HANDOFF_BASE).v HANDOFF_SPEF=$(HANDOFF_BASE)_$$corner.spef \
+	  HANDOFF_SDC=$(HANDOFF_BASE)_$${mode}_$$corner.sdc \
+	  $(RUN_STA) scripts/handoff_timing.tcl > $(FLOW_BUILD)/logs/handoff_timing_$${mode}_$$corner.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/logs/handoff_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/handoff_reports.py timing --signoff $(SIGNOFF_DIR) --out $@.new $(HANDOFF_TIMING_LOGS)
+	mv $@.new $@
+
+# sign-off's reports of this very layout: its report must name the layout's DEF and GDS by their hashes
+$(HANDOFF_REPORTS)/signoff/index.txt: $(SIGNOFF_DIR)/report.json $(FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_ECO_LOGS) scripts/handoff_reports.py
+	python3 scripts/handoff_reports.py collect --signoff $(SIGNOFF_DIR) --out $(@D) \
+	  --layout $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).gds $(if $(HANDOFF_ECO_LOGS),--eco-log $(HANDOFF_ECO_LOGS))
+
+$(SIGNOFF_DIR)/report.json:
+	@echo "Error: no sign-off report $@ of this layout"; false
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/timing_check.txt $(HANDOFF_REPORTS)/signoff/index.txt
+	python3 scripts/handoff_reports.py manifest --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) --top $(DESIGN_TOP)
+
+handoff: $(HANDOFF_DIR)/manifest.txt
 
 # ECO revision: the changed RTL is synthesized alone, its edits are found on
 # the two synthesized netlists, and the routed block takes them

@@ -14,50 +14,70 @@ base layout.
 Views
 =====
 
-``make handoff`` builds the views from the finished layout into
-``build/flow/handoff``. The target runs again only when the content of the
-layout, the constraints or the scripts changes.
+``make handoff`` builds the views of the base revision from its finished
+layout into ``build/flow/handoff/kerry_ce_base``, and ``make eco-handoff``
+builds those of the ECO revision into ``build/eco/flow/handoff/kerry_ce_eco``.
+Every file of a set carries the name of its revision (``kerry_ce_base`` or
+``kerry_ce_eco``, written NAME below). The GDS top cell, the netlist module,
+the LEF macro, the SPEF design and the Liberty cell are ``kerry_ce`` in both
+revisions, so a chip instantiates either one under the same name. A target runs
+again only when the content of the layout, the constraints or the scripts
+changes.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 20 36 32 12
+   :widths: 24 34 30 12
 
    * - File
      - Contents
      - Made by
      - Corner
-   * - ``kerry_ce.gds``
+   * - ``NAME.gds``
      - merged layout with the standard cells and the 16 SRAM macros
      - copy of the flow's GDS merge
      - all
-   * - ``kerry_ce.lef``
+   * - ``NAME.lef``
      - abstract with the outline, the signal pins with their antenna areas,
        the supply pins and obstructions over the whole block on Metal1 to
        Metal5 and TopMetal1
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed layout
      - all
-   * - ``kerry_ce_slow.lib``
+   * - ``NAME_slow.lib``, ``NAME_fast.lib``
      - timing model of the block in functional mode
-     - ``write_timing_model`` with only the slow libraries loaded, on the
-       extracted parasitics
-     - slow
-   * - ``kerry_ce_fast.lib``
-     - timing model of the block in functional mode
-     - ``write_timing_model`` with only the fast libraries loaded, on the
-       extracted parasitics
-     - fast
-   * - ``kerry_ce.v``
+     - ``write_timing_model`` with only the corner's libraries loaded, on the
+       corner's SPEF
+     - slow, fast
+   * - ``NAME.v``
      - routed netlist with the scan chains, tie cells and antenna diodes,
        without fill cells and supply connections
      - ``write_verilog`` on the routed layout, with the fill cells removed
      - all
-   * - ``kerry_ce.spef``
+   * - ``NAME_slow.spef``, ``NAME_fast.spef``
      - parasitics of every routed net
-     - copy of the flow's own extraction
-     - nominal
-   * - ``kerry_ce_func.sdc``, ``kerry_ce_shift.sdc``
-     - the block's constraints in functional and in shift mode
-     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - OpenROAD's ``extract_parasitics`` with the kit's rules, the wire
+       capacitance scaled by 1.12 (slow) and 0.88 (fast) in ``*C_UNIT``
+     - slow, fast
+   * - ``NAME_func_slow.sdc``, ``NAME_func_fast.sdc``,
+       ``NAME_shift_slow.sdc``, ``NAME_shift_fast.sdc``
+     - the block's constraints in one mode at one corner, standing alone
+     - ``scripts/handoff_sdc.tcl`` from ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``
+     - slow, fast
+   * - ``reports/timing_check.txt``
+     - the hand-off SDCs timed on the hand-off netlist and SPEF, against
+       sign-off
+     - ``scripts/handoff_timing.tcl`` in OpenSTA
+     - slow, fast
+   * - ``reports/signoff/``
+     - sign-off's five worst setup and hold paths of each path group per mode
+       and corner, its IR-drop report and, for the ECO revision, the
+       disturbance of the base layout (``eco.txt``)
+     - copies and excerpts of the sign-off run of the same layout
+     - all
+   * - ``manifest.txt``
+     - every file of the set with its MD5 sum, and the commit it was built
+       from
+     - ``scripts/handoff_reports.py``
      - all
 
 .. list-table:: Corners of the timing views
@@ -86,61 +106,114 @@ The timing views cover the functional mode only. They are written from the
 functional constraints without the driving cell, with ``scan_en`` and
 ``scan_mode`` held at 0, so these two pins carry no arcs. The reset pins have
 setup arcs and no hold arcs, because the constraints cut hold on them. Shift
-timing at the chip needs the netlist, the SPEF and ``kerry_ce_shift.sdc``.
+timing at the chip needs the netlist, the SPEF and the shift SDC of the
+corner.
 
-Both Liberty views rest on the flow's own extraction at nominal wire
-capacitance, and one SPEF serves both corners. Sign-off extracts afresh with
-the kit's rules and times the slow corner with 1.12 times the wire
-capacitance, so the slow view is optimistic against sign-off. The table gives
-how far the arcs of the slow view of the base layout (run R11) move when it is
-written from the flow's SPEF with the capacitance scaled alone, and from
-sign-off's own slow parasitics. The arcs are compared at the table points that
-both views share.
-
-.. list-table:: Slow view arcs against sign-off's slow parasitics
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Arcs
-     - Flow's SPEF, capacitance times 1.12 (ns)
-     - Sign-off's slow parasitics (ns)
-   * - ``core_clk`` insertion delay (clock tree path), latest
-     - +0.07 to +0.08
-     - +0.19 to +0.23
-   * - ``core_clk`` minimum period, 7.906 ns in the view
-     - +0.54
-     - +0.50
-   * - clock to ``m_axis_*`` outputs
-     - +0.07 to +0.12
-     - +0.16 to +0.24
-   * - clock to ``s_axis_tready``
-     - +0.19 to +0.21
-     - +0.30 to +0.33
-   * - setup of ``s_axis_*`` and ``m_axis_tready``
-     - -0.01 to +0.09
-     - -0.10 to +0.04
-   * - hold of ``s_axis_*`` and ``m_axis_tready``
-     - -0.04 to +0.05
-     - +0.04 to +0.13
-   * - every ``reg_clk`` arc and the ``reg_clk`` tree
-     - within 0.04
-     - within 0.03
-
-Setup on the inputs can shrink, because the clock at the capturing registers
-is delayed more than the data. A chip that times the block from the slow view
-should allow for the right-hand column.
+The kit has one set of extraction rules. Sign-off extracts the layout with
+OpenROAD and times the slow corner with 1.12 times and the fast corner with
+0.88 times the nominal wire capacitance, and the two SPEF files are made the
+same way, so each Liberty view rests on the parasitics that sign-off times at
+its corner. The router's own extraction reads about 2% more wire capacitance
+(1,160 pF against 1,133 pF on the base layout) and is not used for the
+hand-off.
 
 The abstract blocks every layer that the block uses over its whole area,
 TopMetal1 included, and leaves TopMetal2 free. The chip's router reaches the
 signal pins at the block's edges, and the chip's grid connects to the
 TopMetal1 supply pins with TopVia2 at each crossing.
 
-Both SDC files source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival``
-counts the port delays from the mean clock arrival at the port registers.
-Timing the block alone from these files needs that file, or procedures of the
-same names, and ``clock_tree_built`` set to 1 before the SDC is read on the
-routed layout. Without it the port delays count from the clock pins. The
-cell names in the files are those of the hand-off netlist.
+Constraints
+-----------
+
+Each hand-off SDC file reads on its own, with the hand-off netlist, in any SDC
+reader. It holds the clocks with their uncertainty, the case analysis of its
+mode, the 5% derates, the driving cell and loads of the ports, the port delays
+and the bounds of the asynchronous resets and the register port crossing, as
+the project's constraints apply them on the routed layout. The clocks are
+propagated. The cell names are those of the hand-off netlist.
+
+The project's constraints count the port budgets (Kerry-CE Interface) from the
+mean clock arrival at the block's registers. In a hand-off file every port
+delay counts from the clock edge at the clock pin instead, and includes the
+clock arrival at the register nearest that mean: an input delay adds the
+arrival and an output delay subtracts it, with the late arrival for ``-max``
+and the early one for ``-min``. The arrivals are those of the block's own
+tree at the corner, with the 5% derates, and the file's first lines give
+them. An SDC file therefore holds only at its own corner and only with the
+SPEF of that corner. The register port and scan chain 7 take the ``reg_clk``
+arrival, all other ports the ``core_clk`` arrival. Both modes use the same
+arrivals.
+
+.. list-table:: Clock arrival included in the port delays
+   :header-rows: 1
+   :widths: 14 10 12 12 12 40
+
+   * - Revision
+     - Corner
+     - Clock
+     - Late (ns)
+     - Early (ns)
+     - Register clock pin
+   * - base
+     - slow
+     - core_clk
+     - 2.110123
+     - 1.909158
+     - ``u_history.g_channel[2].odd_7[63]$_DFF_P_/CLK``
+   * - base
+     - slow
+     - reg_clk
+     - 0.423825
+     - 0.383461
+     - ``u_reg_port.request_wdata[7]$_DFFE_PP_/CLK``
+   * - base
+     - fast
+     - core_clk
+     - 0.938515
+     - 0.849133
+     - ``u_history.g_channel[3].odd_7[9]$_DFF_P_/CLK``
+   * - base
+     - fast
+     - reg_clk
+     - 0.189019
+     - 0.171017
+     - ``u_reg_port.u_ack_sync.stage[1]$_DFF_PP0_/CLK``
+   * - ECO
+     - slow
+     - core_clk
+     - 2.110472
+     - 1.909475
+     - ``u_chain.s4_c1_value[29]$_DFF_PP0_/CLK``
+   * - ECO
+     - slow
+     - reg_clk
+     - 0.423825
+     - 0.383461
+     - ``u_reg_port.request_wdata[7]$_DFFE_PP_/CLK``
+   * - ECO
+     - fast
+     - core_clk
+     - 0.938644
+     - 0.849250
+     - ``u_history.g_channel[3].g_slot[7].g_byte[1].byte_data[1]$_DFF_P_/CLK``
+   * - ECO
+     - fast
+     - reg_clk
+     - 0.189019
+     - 0.171017
+     - ``u_reg_port.u_ack_sync.stage[1]$_DFF_PP0_/CLK``
+
+For example, the 3.5 ns budget of ``s_axis_tdata`` becomes an input delay of
+5.610123 ns (``-max``) and 1.909158 ns (``-min``) in ``kerry_ce_base_func_slow.sdc``.
+
+``make handoff`` and ``make eco-handoff`` time every hand-off SDC in a fresh
+OpenSTA session that reads only the hand-off netlist, the SPEF of the same
+corner and the Liberty files of the cells and SRAMs, with recovery, removal
+and clock gating checks on. The setup and hold WNS and the worst output setup
+and hold slack of each mode and corner must equal the figures of the sign-off
+report of the same layout, within the digits that sign-off prints plus 1 fs.
+The targets fail otherwise, when a loaded net has no parasitics, or when the
+sign-off report does not name the layout's DEF and GDS by their hashes.
 
 Timing figures that rest on an abstract or typical-only SRAM model are marked
 as estimates in the run records.

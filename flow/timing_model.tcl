@@ -3,11 +3,13 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set corner $::env(TIMING_CORNER)
-set handoff_dir $flow_build/handoff
+set handoff_dir $::env(HANDOFF_DIR)
+set handoff_name $::env(HANDOFF_NAME)
 file mkdir $handoff_dir
 
+# the corner's own parasitics, as shipped beside the view
 set_propagated_clock [all_clocks]
-read_spef $flow_build/final/$design_top.spef
+read_spef $handoff_dir/${handoff_name}_$corner.spef
 report_stage $corner
 
-write_timing_model -library_name ${design_top}_$corner $handoff_dir/${design_top}_$corner.lib
+write_timing_model -library_name ${handoff_name}_$corner $handoff_dir/${handoff_name}_$corner.lib
