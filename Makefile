@@ -4,6 +4,8 @@ include flow.mk
 CONFIG := signoff/kerry_ce.toml
 ECO_CONFIG := signoff/kerry_ce_eco.toml
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci function early signoff own-checks eco-own-checks eco-handoff
 
@@ -29,10 +31,11 @@ eco-handoff: eco
 	$(MAKE) handoff FLOW_BUILD=$(ECO_BUILD) HANDOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_DIR=build/signoff/$(DESIGN_TOP)_eco \
 	  HANDOFF_ECO_LOGS="$(ECO_BUILD)/logs/edits.log $(ECO_BUILD)/logs/eco.log" -o $(ECO_BUILD)/finish.odb -o $(ECO_FINAL)/$(DESIGN_TOP).gds
 
-# the whole sign-off from a clean checkout: both revisions to GDS, the command, then the own checks
+# the whole sign-off from a clean checkout: both revisions to GDS, the command, the own checks and the hand-off sets
 signoff: finish eco signoff/kerry_ce.sources.toml
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks equivalence
 	$(MAKE) eco-own-checks
+	$(MAKE) handoff eco-handoff
 include tests/latency_probe.mk
