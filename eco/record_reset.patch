@@ -139,7 +139,7 @@ diff -ruN a/rtl/kerry_ce.sv b/rtl/kerry_ce.sv
 diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
 --- a/tb/kerry_ce_tb.sv
 +++ b/tb/kerry_ce_tb.sv
-@@ -132,6 +132,7 @@
+@@ -134,6 +134,7 @@
  
    bit control_enable = 1;
    bit control_scheme1_only = 0;
@@ -147,7 +147,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
  
    beat_t input_queue[$];
    bit input_offered = 0;
-@@ -281,6 +282,7 @@
+@@ -287,6 +288,7 @@
      history_reset_owed = 0;
      control_enable = 1;
      control_scheme1_only = 0;
@@ -155,7 +155,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
      input_queue.delete();
      record_end_cycles.delete();
      record_start_cycles.delete();
-@@ -303,7 +305,7 @@
+@@ -309,7 +311,7 @@
    function automatic void expect_record(byte unsigned data[$]);
      sent_records.push_back(data);
      expected_kind.push_back(PACKET_RECORD);
@@ -164,7 +164,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
      expected_record.push_back(sent_records.size() - 1);
      core_reset_owed = 0;
      history_reset_owed = 0;
-@@ -326,7 +328,7 @@
+@@ -332,7 +334,7 @@
    endfunction
  
    function automatic bit [31:0] control_value(bit history_reset, bit file_mark);
@@ -173,7 +173,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
    endfunction
  
    function automatic void model_request(bit history_reset, bit file_mark);
-@@ -835,6 +837,7 @@
+@@ -843,6 +845,7 @@
        CONTROL: begin
          control_enable = data[0];
          control_scheme1_only = data[1];
@@ -181,7 +181,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
        end
        IN_BYTES: in_bytes_count = data;
        OUT_BYTES: out_bytes_count = data;
-@@ -932,6 +935,29 @@
+@@ -940,6 +943,29 @@
      end
    endtask
  
@@ -211,7 +211,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
    // requests made while the record's last beat is held back, so they are pending at its end
    task automatic request_in_record(byte unsigned data[$], int unsigned split, bit history_reset, bit file_mark,
                                     int unsigned repeats = 1);
-@@ -1432,6 +1458,117 @@
+@@ -1453,6 +1479,117 @@
        fail($sformatf("only %0d scheme switches", decoder.switches));
    endtask
  
@@ -329,7 +329,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
    task automatic run_controls();
      byte_queue_t earlier;
      bit [31:0] value;
-@@ -1525,6 +1662,8 @@
+@@ -1546,6 +1683,8 @@
      wait_quiet();
      check_register(CONTROL, control_value(0, 0), "CONTROL after the requests");
  
@@ -338,7 +338,7 @@ diff -ruN a/tb/kerry_ce_tb.sv b/tb/kerry_ce_tb.sv
      // ENABLE low holds the input and lets accepted data out
      write_register(CONTROL, 32'd0);
      expect_ready_low = 1;
-@@ -1640,7 +1779,7 @@
+@@ -1671,7 +1810,7 @@
  
      // read and write
      write_register(CONTROL, 32'hffff_fff3);
