@@ -196,8 +196,8 @@ names; flow items name the run record in runs/.
      - A match closed by the next group's lengths, with one bubble and two
        ``s1_hold`` cycles before that group enters S1, reaches the packer 15
        cycles after its beat, against the bound of 13. Measured: gapless
-       48-byte records whose groups put four distinct hashes into one head
-       bank reach the packer input 19 cycles after the input tlast beat (23
+       records of 40 to 76 bytes whose groups put four distinct hashes into
+       one head bank reach the packer input 21 cycles after the input tlast beat (25
        at the ports), against 13.
      - high
      - Open, and not reachable for every input with two-port head banks that

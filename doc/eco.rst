@@ -172,7 +172,7 @@ checked. The number of Reset 1 symbols is also counted after the gapless
 records and around each change of the bit. The gapless short records of
 ``+test=controls`` measure at most 16 cycles from the input tlast beat to the
 packet's tlast beat. On the one-bank records of ``+test=latency`` the
-figure to the packer input is 19 cycles, as in the base revision, which is
+figure to the packer input is 21 cycles, as in the base revision, which is
 within the derived bound of 21 and misses the 13-cycle goal (Kerry-CE
 Design Review, DR-24).
 

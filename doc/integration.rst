@@ -588,8 +588,8 @@ nominally) to the figure at the packer input.
      - Kerry-CE Specification, Latency
    * - measured, records whose groups put four distinct hashes into one head
        bank
-     - 19 (20 by the probe)
-     - 23
+     - 21 (21 at S9 by the probe)
+     - 25
      - Kerry-CE Design Review, DR-24
    * - measured, ECO revision, gapless short records with RECORD_RESET at 1
      -
@@ -601,8 +601,7 @@ except the one-bank records of DR-24. The coverage, mutant and netlist checks
 are judged only on a passing testbench, so the testbench now fails a record
 end only beyond the derived 21 cycles (26 at the ports), and the target is
 judged as the sign-off goal ``bench_max_packer_latency_cycles`` of at most 13,
-which the measured 19 cycles miss. Run R11 predates that change and held the
-ports to 17 cycles.
+which the measured 21 cycles miss.
 
 The DMA buffer's skid is sized from the bound at the ports. The interval from
 the acceptance of a record's tlast beat to its packet's tlast beat is at most

@@ -563,4 +563,4 @@ record's tail fits one output beat, four when it needs two and five when it
 needs three, which is the most that the packer's buffer holds. The target of
 13 cycles to the packer input, 17 at the ports with the nominal four packer
 cycles, is met except where stage-1 holds fall in the interval, and the
-measured worst case is 23 cycles at the ports.
+measured worst case is 25 cycles at the ports.

@@ -592,10 +592,12 @@ So no symbol reaches the packer later than 25 cycles after its beat, and no
 record end later than 21 cycles. The figures are upper bounds built from the
 worst case of each rule and are not all shown to be reachable. A probe bound
 into the RTL under the testbench (``tests/latency_probe.sv``, record
-"DR-24 drain bubble attempt" in runs/) measured every symbol and found at most
-21 cycles to S9 for a symbol and 20 for a record end, both in
-``+test=latency``. The worst symbol of the mixed workload took 20 cycles,
-behind three holds and five bubbles of one urgent scrub visit.
+"DR-24 drain bubble attempt" in runs/) measured every symbol. On the
+testbench of the release it found at most 23 cycles to S9 for a symbol and 21
+for a record end, both in ``+test=latency``, whose one-bank records of 40 to
+76 bytes move the held bank's urgent scrub visits across the record ends. The
+record-end bound is reached there. The worst symbol of the mixed workload took
+20 cycles, behind three holds and five bubbles of one urgent scrub visit.
 
 The testbench can observe only the symbols at a record end. Other symbols
 leave the packer inside 64-bit output beats that wait for more bits, so
@@ -607,13 +609,17 @@ of the packer's 192-bit buffer, so the tlast beat leaves three to five cycles
 after S9, nominally four (Kerry-CE Interface, Latency at the ports). The
 testbench measures every record sent in full beats without input gaps and
 without output back-pressure since its first beat. It fails a run in which a
-record end exceeds the derived 21 cycles plus five, 26 cycles at the ports,
-and prints the worst port figure less the nominal four cycles of each run
-without output back-pressure as ``FIGURE packer_latency_cycles``. That figure
+record end exceeds the derived 21 cycles plus five, 26 cycles at the ports.
+It also takes the packer's cycles that the output beats allow: three when no
+beat left in the cycle before the tlast beat, at most four when none left two
+cycles before, else five. A record end whose port figure less that count
+exceeds 21 fails the run. The testbench prints the worst port figure less the
+nominal four cycles of each run without output back-pressure as ``FIGURE
+packer_latency_cycles``. That figure
 reads one cycle below the time to S9 when the tail fits one beat, and one
 above when it needs three. The 13-cycle target is judged on that figure by
 the sign-off goal. It is missed by records whose
-groups put four distinct hashes into one head bank, at 19 cycles (Kerry-CE
+groups put four distinct hashes into one head bank, at 21 cycles (Kerry-CE
 Design Review, DR-24). With two ports per head bank and a write from every
 lane, which the requirements fix, such a group needs two drain cycles once
 the bank's queue is full, and no bounded queue absorbs a long enough record.
