@@ -22,7 +22,7 @@ export MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,lef,$(mas
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FINAL_DIR := $(FLOW_BUILD)/final
 
-.PHONY: synth floorplan power global_place place cts route finish handoff picture check_floorplan check_placed flow-ci flow-clean
+.PHONY: synth floorplan power global_place place cts route finish handoff picture readme-picture check_floorplan check_placed flow-ci flow-clean
 .PHONY: FORCE
 
 # A stage reruns when the hash of its inputs changes, not their dates: each
@@ -227,6 +227,10 @@ $(FINAL_DIR)/$(DESIGN_TOP).png: $(FLOW_BUILD)/finish.odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_PNG=$@ $(RUN_VIEW) flow/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1
 
 picture: $(FLOW_BUILD)/place.png $(FINAL_DIR)/$(DESIGN_TOP).png
+
+# the README's picture, scaled down to a small palette image
+readme-picture: $(FINAL_DIR)/$(DESIGN_TOP).png
+	convert $< -resize 800x -colors 256 PNG8:doc/images/kerry_ce_layout.png
 
 # unconstrained endpoints, macro legality and supply connections after global placement
 check_placed: $(FLOW_BUILD)/global_place.odb

@@ -82,3 +82,8 @@ The R7 and R11 clock figures were taken on the flow's SPEF at nominal wire
 capacitance. On corner parasitics both R11 layouts miss the skew limit at the
 slow corner, 0.618 ns, and pass the rest (record: R11 layouts, clock check on
 corner parasitics).
+
+On the release layouts of run R13 every own check passed on both revisions:
+floorplan 0 misses, clock 2.382 ns and 0.422 ns slow and 1.082 ns and 0.192
+ns fast on corner parasitics (ECO 1.083 ns fast), scan shift through all eight
+chains without a mismatch, FOUR-STATE PASS, and equivalence with the RTL.

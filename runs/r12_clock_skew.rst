@@ -1,6 +1,6 @@
-==========================================
+============================================
 R12 Clock tree skew bound for the 0.6 ns cap
-==========================================
+============================================
 
 Once the clock check timed each corner on an extraction with the kit's rules
 and sign-off's wire capacitance (record: R11 layouts, clock check on corner

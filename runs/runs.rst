@@ -131,6 +131,15 @@ layout, has a record of its own.
      - 0
      - not run
      - 72,760 cells, die 4.150 mm2
+   * - R13
+     - ``make signoff`` of both revisions from a clean checkout of commit fd45066, release 1.0
+     - GDS, SIGNOFF OPEN for both (latency goal), own checks passed
+     - sign-off +0.264 (ECO +0.263)
+     - 0
+     - sign-off +0.124 (both)
+     - 0
+     - 0, extra rules 0
+     - 72,760 cells, die 4.150 mm2; ECO 13 cells more
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
@@ -164,3 +173,7 @@ layout, has a record of its own.
      - 3.203
      - 16
      - 11 of 11 (17)
+   * - release testbench, latency judged as a goal
+     - 3.203
+     - 25
+     - 12 of 12 (derived record-end bound, 26 at the ports)

@@ -2,32 +2,34 @@ name,figure,value
 kerry_ce,bench_bytes_per_cycle,3.203
 kerry_ce,bench_cycles,15825
 kerry_ce,bench_latency_cycles,16
-kerry_ce,cell_area_um2,1.32557e+06
+kerry_ce,bench_packer_latency_cycles,12
+kerry_ce,cell_area_um2,1.32687e+06
 kerry_ce,core_area_um2,4.05997e+06
 kerry_ce,die_area_um2,4.14958e+06
 kerry_ce,excepted_endpoints,7808
 kerry_ce,exceptions,18
-kerry_ce,hold_slack_ns,0.121952
+kerry_ce,hold_slack_ns,0.124009
 kerry_ce,max_delays_ns,8.695
 kerry_ce,period_ns,8.695
-kerry_ce,power_mw,106.082
-kerry_ce,setup_slack_ns,0.288809
+kerry_ce,power_mw,106.153
+kerry_ce,setup_slack_ns,0.263729
 kerry_ce,synth_cells,72760
 kerry_ce,timed_endpoints,41500
-kerry_ce,wire_length_um,6.62493e+06
+kerry_ce,wire_length_um,6.62607e+06
 kerry_ce_eco,bench_bytes_per_cycle,3.203
 kerry_ce_eco,bench_cycles,15825
 kerry_ce_eco,bench_latency_cycles,16
-kerry_ce_eco,cell_area_um2,1.32573e+06
+kerry_ce_eco,bench_packer_latency_cycles,12
+kerry_ce_eco,cell_area_um2,1.32704e+06
 kerry_ce_eco,core_area_um2,4.05997e+06
 kerry_ce_eco,die_area_um2,4.14958e+06
 kerry_ce_eco,excepted_endpoints,7810
 kerry_ce_eco,exceptions,18
-kerry_ce_eco,hold_slack_ns,0.121951
+kerry_ce_eco,hold_slack_ns,0.124192
 kerry_ce_eco,max_delays_ns,8.695
 kerry_ce_eco,period_ns,8.695
-kerry_ce_eco,power_mw,106.096
-kerry_ce_eco,setup_slack_ns,0.28896
+kerry_ce_eco,power_mw,106.17
+kerry_ce_eco,setup_slack_ns,0.263021
 kerry_ce_eco,synth_cells,72294
 kerry_ce_eco,timed_endpoints,41506
-kerry_ce_eco,wire_length_um,6.63171e+06
+kerry_ce_eco,wire_length_um,6.63295e+06
