@@ -79,6 +79,8 @@ record of run R13 in runs/. For the base revision the sign-off command
 measured +0.264 ns of setup slack and +0.124 ns of hold slack, a static IR
 drop of 0.144% on VSS and 106.2 mW on the mixed workload at the typical
 corner. The testbench measured 3.203 bytes per cycle. DRC and LVS are clean.
+The kit's extra DRC rules found 0 markers on both layouts of run R11 and were
+not finished on the R13 layouts.
 
 Open items
 ==========
@@ -108,3 +110,7 @@ Open items
      - up to five withheld transfers a visit
      - the request stays up while the scrubber waits and checks (DR-30); the
        frozen RTL keeps it
+   * - extra DRC rules on the release layouts
+     - not finished
+     - the runs on the R13 layouts had not ended when the release landed;
+       the R11 layouts, with the earlier clock tree, had 0 markers

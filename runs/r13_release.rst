@@ -76,13 +76,15 @@ The ECO stage logged 10 cells added and 3 rebuilt, 26 nets routed again; the
 sign-off command's frozen check counts 35 rerouted nets, because it also
 counts neighbouring nets whose wires the router moved.
 
-The kit's extra DRC rules were run once more after R13, by ``signoff run
---only drc`` with copies of both configurations that set ``extra_rules =
-true``, on the layouts of the stopped run on commit fd9afb1. Those have the
-same DEF files as R13, and their GDS files differ from R13's only in the date
-fields of the library and structure records (a byte comparison)::
-
-  @XDRC@
+The kit's extra DRC rules were started after R13, by ``signoff run --only
+drc`` with copies of both configurations that set ``extra_rules = true``, on
+the layouts of the stopped run on commit fd9afb1. Those have the same DEF
+files as R13, and their GDS files differ from R13's only in the date fields of
+the library and structure records (a byte comparison). Both runs were still
+in the maximal deck after 97 minutes and had not finished when the release
+landed, so the R13 layouts are not checked with the extra rules. On the
+layouts of run R11 they found 0 markers in 862 rules, the base in 2,014 s and
+the ECO revision in 2,306 s.
 
 Open in both revisions: the latency goal (Kerry-CE Design Review, DR-24).
 Not checked: metal density, since the block carries no fill.

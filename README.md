@@ -44,8 +44,8 @@ Closed in this release:
 - Cells per unit, the corrected size estimate, the throughput margin, and the
   stage-1 clock gating trial (kept ungated, with the power report as reason).
 - Hand-off sets of both revisions with standalone constraints checked
-  against sign-off, the sign-off reports, and the kit's extra DRC rules run
-  on both layouts.
+  against sign-off and the sign-off reports; the kit's extra DRC rules run
+  on both layouts of run R11 (0 markers).
 
 Open, with figures and causes:
 
@@ -54,6 +54,11 @@ Open, with figures and causes:
   changes a ring word that no read can use, because the write buffer's stall
   keeps the ring within five words, and survivor 113 lets a token without
   bytes run through the pipeline after a core reset, which sends nothing.
+- The kit's extra DRC rules on the R13 layouts: runs of both were started
+  after R13 and had not finished when the release landed, so the release
+  layouts, whose clock tree differs from R11's, are unchecked with those
+  rules. The sign-off configurations leave them out, as the release bars do
+  above 10,000 cells.
 - Metal density is not checked in the block, which has no metal fill; the
   chip top fills and checks it (Kerry-CE Integration Notes).
 - The scrub bubble request stays up while the scrubber waits and checks
@@ -90,7 +95,7 @@ runs of the same sign-off.
 | testbench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 mutants | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 mutants |
 | netlist runs | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 |
 | DRC and LVS | clean, no waiver | 0 markers, LVS 12 of 12 | 0 markers, LVS 12 of 12 |
-| DRC with the kit's extra rules | clean | @XDRC_B@ | @XDRC_E@ |
+| DRC with the kit's extra rules | clean | 0 markers, 862 rules, on the layout of R11; not finished on the R13 layout | 0 markers on the layout of R11; not finished on the R13 layout |
 | ECO disturbance | at most 200 existing cells moved, frozen macros, pins, grid and tree | | 0 moved, 0 removed, 13 added, 35 nets rerouted, frozen check 7 of 7 |
 | cells | about 73,000 (corrected from the plan's 30,000, Kerry-CE Specification, Utilization and core size) | 72,760 synthesized, 68,693 logic cells | the same and 13 added cells |
 | power, mixed workload, typical corner | reported | 106.2 mW | 106.2 mW |
