@@ -131,6 +131,33 @@ layout, has a record of its own.
      - 0
      - not run
      - 72,760 cells, die 4.150 mm2
+   * - R12 trial
+     - tree builder's skew bound 0.3 ns, same commit (record R12)
+     - GDS, clock check only
+     - +0.798 (global route -1.156)
+     - 0
+     - +0.128
+     - 0
+     - not run
+     - 1,721 hold buffers; skew 0.504 ns slow, not kept
+   * - gating trials
+     - stage-1 registers behind a clock gate, two synthesis draws on commit 174f96d (record "Stage-1 clock gating trial")
+     - GDS, power check only
+     - -0.691 and +0.688 (flow)
+     - not read
+     - not read
+     - 0
+     - not run
+     - total power +0.57 and +0.42 mW against the base, not kept
+   * - R13 stopped
+     - ``make signoff`` of commit fd9afb1, stopped after the base sign-off when the record-end check was refined
+     - GDS, base sign-off unfinished
+     - not judged
+     - 
+     - 
+     - 0
+     - DRC stopped
+     - same DEF files as R13
    * - R13
      - ``make signoff`` of both revisions from a clean checkout of commit fd45066, release 1.0
      - GDS, SIGNOFF OPEN for both (latency goal), own checks passed
