@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci function early signoff own-checks eco-own-checks eco-handoff
+.PHONY: ci function early signoff own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco
 
 # landing checks: function of both revisions, flow through placement, early constraints, equivalence
 ci: function eco-function flow-ci early equivalence
@@ -31,11 +31,37 @@ eco-handoff: eco
 	$(MAKE) handoff FLOW_BUILD=$(ECO_BUILD) HANDOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_DIR=build/signoff/$(DESIGN_TOP)_eco \
 	  HANDOFF_ECO_LOGS="$(ECO_BUILD)/logs/edits.log $(ECO_BUILD)/logs/eco.log" -o $(ECO_BUILD)/finish.odb -o $(ECO_FINAL)/$(DESIGN_TOP).gds
 
-# the whole sign-off from a clean checkout: both revisions to GDS, the command, the own checks and the hand-off sets
-signoff: finish eco signoff/kerry_ce.sources.toml
+# the whole sign-off from a clean checkout: both revisions to GDS, the command, the own checks and the hand-off sets.
+# The commit and the changed files are taken before anything is built, since --record renews
+# runs/signoff.csv, and the hand-off manifests name that state.
+SOURCE_STATE := build/source_state.json
+
+signoff:
+	python3 scripts/handoff_reports.py state --out $(SOURCE_STATE)
+	$(MAKE) finish eco signoff/kerry_ce.sources.toml
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks equivalence
 	$(MAKE) eco-own-checks
-	$(MAKE) handoff eco-handoff
+	$(MAKE) handoff eco-handoff HANDOFF_STATE=$(SOURCE_STATE)
+
+# The kit's extra DRC rules, which the configurations leave out as the release bars do above
+# 10,000 cells, run on each layout by a copy of its configuration that turns them on
+DRC_CORES ?= 4
+
+define drc_extra
+	@mkdir -p build/drc_extra/$(2)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > build/drc_extra/$(2)/$(notdir $(1))
+	grep -q '^extra_rules = true$$' build/drc_extra/$(2)/$(notdir $(1))
+	signoff run build/drc_extra/$(2)/$(notdir $(1)) --only drc --out build/signoff/drc_extra_$(2) -j $(DRC_CORES)
+endef
+
+drc-extra: drc-extra-base drc-extra-eco
+
+drc-extra-base: finish
+	$(call drc_extra,$(CONFIG),base)
+
+drc-extra-eco: eco
+	$(call drc_extra,$(ECO_CONFIG),eco)
+
 include tests/latency_probe.mk

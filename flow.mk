@@ -1,6 +1,12 @@
 include tools/tools.mk
 
-FLOW_BUILD ?= build/flow
+# The base revision builds in BASE_BUILD. The ECO revision's layout comes from
+# the ECO stage alone, so a call with FLOW_BUILD=$(ECO_BUILD) (the ECO's checks
+# and hand-off views) defines no base layout stage for its folder, and every
+# target has one rule.
+BASE_BUILD := build/flow
+ECO_BUILD := build/eco/flow
+FLOW_BUILD ?= $(BASE_BUILD)
 FLOW_SDC ?= constraints/func.sdc
 DESIGN_TOP ?= kerry_ce
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -61,6 +67,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 $(1): $(FLOW_BUILD)/$(1).odb
 endef
 
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call layout_stage,power,flow/power.tcl,$(FLOW_BUILD)/floorplan.odb,$(FLOW_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,global_place,flow/global_place.tcl flow/scan.tcl flow/reports.tcl,$(FLOW_BUILD)/power.odb,$(FLOW_BUILD)/power.odb))
@@ -89,6 +96,7 @@ endef
 
 $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/finish.odb $(FLOW_BUILD)/sg13g2.lyt
 	$(call merge_gds,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,$(FLOW_BUILD)/logs/merge_gds.log)
+endif
 
 # hand-off views of the finished block, in a folder named after the revision;
 # the GDS top cell, the module and the Liberty cell stay kerry_ce
@@ -168,14 +176,21 @@ $(HANDOFF_REPORTS)/signoff/index.txt: $(SIGNOFF_DIR)/report.json $(FINAL_DIR)/$(
 $(SIGNOFF_DIR)/report.json:
 	@echo "Error: no sign-off report $@ of this layout"; false
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/timing_check.txt $(HANDOFF_REPORTS)/signoff/index.txt
-	python3 scripts/handoff_reports.py manifest --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) --top $(DESIGN_TOP)
+# The manifest names the commit and the changed files of HANDOFF_STATE, which
+# make signoff writes before it builds anything, or else those of the tree when
+# the set is written.
+HANDOFF_STATE ?=
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/timing_check.txt $(HANDOFF_REPORTS)/signoff/index.txt $(HANDOFF_STATE)
+	python3 scripts/handoff_reports.py manifest --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) --top $(DESIGN_TOP) \
+	  $(if $(HANDOFF_STATE),--state $(HANDOFF_STATE))
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
 # ECO revision: the changed RTL is synthesized alone, its edits are found on
 # the two synthesized netlists, and the routed block takes them
-ECO_BUILD := build/eco/flow
+BASE_NETLIST := $(BASE_BUILD)/synth/$(DESIGN_TOP).v
+BASE_FINAL := $(BASE_BUILD)/final
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN_TOP).v
 ECO_FINAL := $(ECO_BUILD)/final
 
@@ -185,30 +200,30 @@ eco-synth: $(ECO_SOURCES)
 	$(MAKE) synth FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(sort $(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv))"
 
 # cells of the synthesized netlist whose outputs the routed one still carries
-$(ECO_BUILD)/trust.inputs: FORCE $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_TOP).gds
-	$(call inputs_hash,scripts/eco_trust.py $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_TOP).v,trust)
+$(ECO_BUILD)/trust.inputs: FORCE $(BASE_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).gds
+	$(call inputs_hash,scripts/eco_trust.py $(BASE_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).v,trust)
 
 $(ECO_BUILD)/trust.txt: $(ECO_BUILD)/trust.inputs
-	python3 scripts/eco_trust.py $(firstword $(SLOW_LIBS)) $(SYNTH_NETLIST) $(FINAL_DIR)/$(DESIGN_TOP).v $@
+	python3 scripts/eco_trust.py $(firstword $(SLOW_LIBS)) $(BASE_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).v $@
 
 $(ECO_BUILD)/edits.inputs: FORCE eco-synth $(ECO_BUILD)/trust.txt
-	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_EDITS_SCRIPT) $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/trust.txt,edits)
+	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_EDITS_SCRIPT) $(BASE_NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/trust.txt,edits)
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
 	@mkdir -p $(ECO_BUILD)/logs
-	NETLIST=$(SYNTH_NETLIST) ECO_NETLIST=$(ECO_NETLIST) ECO_TRUST=$(ECO_BUILD)/trust.txt ECO_EDITS=$@ SDC_FILE=$(FLOW_SDC) \
+	NETLIST=$(BASE_NETLIST) ECO_NETLIST=$(ECO_NETLIST) ECO_TRUST=$(ECO_BUILD)/trust.txt ECO_EDITS=$@ SDC_FILE=$(FLOW_SDC) \
 	$(RUN_ECO_EDITS) > $(ECO_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(ECO_BUILD)/logs/edits.log; false)
 	@grep -E '^eco:' $(ECO_BUILD)/logs/edits.log
 
-$(ECO_BUILD)/finish.inputs: FORCE $(ECO_BUILD)/edits.tcl $(FLOW_BUILD)/finish.odb
-	$(call inputs_hash,$(FLOW_SCRIPTS) flow/eco.tcl flow/scan.tcl flow/reports.tcl $(FLOW_SDC) $(ECO_BUILD)/edits.tcl $(FLOW_BUILD)/finish.odb,eco)
+$(ECO_BUILD)/finish.inputs: FORCE $(ECO_BUILD)/edits.tcl $(BASE_BUILD)/finish.odb
+	$(call inputs_hash,$(FLOW_SCRIPTS) flow/eco.tcl flow/scan.tcl flow/reports.tcl $(FLOW_SDC) $(ECO_BUILD)/edits.tcl $(BASE_BUILD)/finish.odb,eco)
 
 $(ECO_BUILD)/finish.odb: $(ECO_BUILD)/finish.inputs
-	INPUT_DB=$(FLOW_BUILD)/finish.odb ECO_BUILD=$(ECO_BUILD) SDC_FILE=$(FLOW_SDC) \
+	INPUT_DB=$(BASE_BUILD)/finish.odb ECO_BUILD=$(ECO_BUILD) SDC_FILE=$(FLOW_SDC) \
 	$(RUN_PNR) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; false)
 	@grep -E '^eco' $(ECO_BUILD)/logs/eco.log
 
-$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_BUILD)/finish.odb $(FLOW_BUILD)/sg13g2.lyt
+$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_BUILD)/finish.odb $(BASE_BUILD)/sg13g2.lyt
 	$(call merge_gds,$(ECO_FINAL)/$(DESIGN_TOP).def,$@,$(ECO_BUILD)/logs/merge_gds.log)
 
 eco: $(ECO_FINAL)/$(DESIGN_TOP).gds

@@ -207,13 +207,45 @@ def collect(args):
     return 0
 
 
+def tree_state():
+    """The checked-out commit and the tracked files that differ from it, as git reports them."""
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True, check=True).stdout.splitlines()
+    return {"commit": commit, "changed": sorted(line[3:] for line in changed)}
+
+
+def state(args):
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(json.dumps(tree_state(), indent=1) + "\n")
+    return 0
+
+
 def manifest(args):
     folder = Path(args.dir)
     target = folder / "manifest.txt"
-    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True, check=True).stdout.strip()
-    lines = [f"revision {args.name}", f"top {args.top}", f"commit {commit}" + (" with uncommitted changes" if changed else ""), ""]
+    now = tree_state()
+    if args.state:
+        path = Path(args.state)
+        if not path.is_file():
+            raise Missing(f"no source state {path}")
+        built = json.loads(path.read_text())
+        when = "at the start of the build"
+    else:
+        built = now
+        when = "when the set was written"
+    lines = [f"revision {args.name}", f"top {args.top}", f"commit {built['commit']}"]
+    if built["changed"]:
+        lines.append(f"source tree {when}: differs from the commit in " + ", ".join(built["changed"]))
+    else:
+        lines.append(f"source tree {when}: clean")
+    if args.state:
+        if now["commit"] != built["commit"]:
+            lines.append(f"checked-out commit when the set was written: {now['commit']}")
+        later = sorted(set(now["changed"]) - set(built["changed"]))
+        if later:
+            lines.append("changed by the build before the set was written: " + ", ".join(later))
+    lines.append("")
     for path in sorted(path for path in folder.rglob("*") if path.is_file() and path != target):
         digest = hashlib.md5()
         with open(path, "rb") as stream:
@@ -240,9 +272,12 @@ def main():
     command.add_argument("--dir", required=True)
     command.add_argument("--name", required=True)
     command.add_argument("--top", required=True)
+    command.add_argument("--state", help="the source state that make signoff wrote before it built anything")
+    command = commands.add_parser("state", help="write the checked-out commit and the changed tracked files")
+    command.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        return {"timing": timing, "collect": collect, "manifest": manifest}[args.command](args)
+        return {"timing": timing, "collect": collect, "manifest": manifest, "state": state}[args.command](args)
     except Missing as error:
         print(f"Error: {error}", file=sys.stderr)
         return 1
