@@ -3,6 +3,8 @@
 PROBE_DESIGN ?= design.json
 PROBE_DIR ?= build/latency_probe
 PROBE ?= tests/latency_probe.sv
+# bounds of the runner can be given here, such as --skid-full-beats N
+PROBE_FLAGS ?=
 PROBE_MODELS := tests/cell_models.sv $(foreach master,$(SRAM_MASTERS),$(call sram_view,verilog,$(master).v)) \
   $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(PDK_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -18,4 +20,4 @@ $(PROBE_DIR)/obj/Vkerry_ce_tb: $(PROBE_DESIGN) $(PROBE_SOURCES) $(PROBE_MODELS) 
 	  $(PROBE_MODELS) $(PROBE_SOURCES) $(PROBE) > $(PROBE_DIR)/build.log 2>&1
 
 latency_probe: $(PROBE_DIR)/obj/Vkerry_ce_tb
-	python3 tests/latency_probe.py $< --design $(PROBE_DESIGN) --out $(PROBE_DIR) --jobs 4
+	python3 tests/latency_probe.py $< --design $(PROBE_DESIGN) --out $(PROBE_DIR) --jobs 4 $(PROBE_FLAGS)

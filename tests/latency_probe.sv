@@ -114,6 +114,33 @@ module latency_probe #(
   int unsigned     packer_most = 0;
   longint unsigned byte_errors = 0;
 
+  // beats in flight: accepted beats whose symbols have not all been registered at S9, in
+  // acceptance order. A beat is full when it carries four bytes, or tlast and at least one byte. A beat with bytes is done once a registered symbol ends on or after its last byte;
+  // a beat without bytes that carries tlast is done once its record end is at S9. A beat
+  // without bytes or tlast carries nothing and is not counted.
+  typedef struct {
+    bit              end_only;
+    bit              full;
+    logic [15:0]     last_pos;
+    int unsigned     record;
+    int unsigned     bytes;
+    longint unsigned accepted;
+  } beat_t;
+
+  beat_t           skid [$];
+  int unsigned     skid_bytes = 0;
+  int unsigned     skid_sparse = 0;
+  bit              done_valid = 0;
+  logic [15:0]     done_through;
+  bit              ended_valid = 0;
+  int unsigned     ended_record = 0;
+  int unsigned     skid_worst = 0;
+  int unsigned     skid_worst_bytes = 0;
+  string           skid_where = "";
+  int unsigned     skid_full_worst = 0;
+  int unsigned     skid_full_worst_bytes = 0;
+  int unsigned     skid_bytes_worst = 0;
+
   // Input-side causes count up to the edge before the group left stage 1, because a bubble
   // at the leaving edge only withholds the group behind it. Packer stalls count up to S9.
   function automatic string causes(longint unsigned from, longint unsigned left, longint unsigned to);
@@ -142,6 +169,11 @@ module latency_probe #(
     ends.delete();
     end_accepted.delete();
     finished.delete();
+    skid.delete();
+    skid_bytes = 0;
+    skid_sparse = 0;
+    done_valid = 0;
+    ended_valid = 0;
   endfunction
 
   function automatic void take_beat();
@@ -154,6 +186,14 @@ module latency_probe #(
     end
     if (!s_axis_tlast && s_axis_tkeep != 4'b1111)
       record_sparse[slot] = 1;
+    if (s_axis_tkeep != 4'b0000 || s_axis_tlast) begin
+      skid.push_back('{end_only: s_axis_tkeep == 4'b0000, full: s_axis_tkeep == 4'b1111 || (s_axis_tlast && s_axis_tkeep != 4'b0000),
+                       last_pos: position + 16'($countones(s_axis_tkeep)) - 16'd1, record: record,
+                       bytes: $countones(s_axis_tkeep), accepted: cycle});
+      skid_bytes += $countones(s_axis_tkeep);
+      if (!(s_axis_tkeep == 4'b1111 || (s_axis_tlast && s_axis_tkeep != 4'b0000)))
+        skid_sparse++;
+    end
     for (int lane = 0; lane < 4; lane++)
       if (s_axis_tkeep[lane]) begin
         accepted_at[position] = cycle;
@@ -235,6 +275,43 @@ module latency_probe #(
     end
   endfunction
 
+  // symbols reach S9 in position order, so the newest registered symbol end marks every byte
+  // up to it as done; a match closed at slot 0 ended on the last byte of the group before
+  function automatic void register_through(logic [15:0] pos);
+    if (!done_valid || 16'(pos - done_through) < 16'h8000) begin
+      done_through = pos;
+      done_valid = 1;
+    end
+  endfunction
+
+  function automatic bit beat_done(beat_t beat);
+    if (beat.end_only)
+      return ended_valid && ended_record >= beat.record;
+    return done_valid && 16'(done_through - beat.last_pos) < 16'h8000;
+  endfunction
+
+  // drop the done beats from the front, then take the figure of this edge
+  function automatic void measure_skid();
+    while (skid.size() != 0 && beat_done(skid[0])) begin
+      skid_bytes -= skid[0].bytes;
+      if (!skid[0].full)
+        skid_sparse--;
+      void'(skid.pop_front());
+    end
+    if (skid_bytes > skid_bytes_worst)
+      skid_bytes_worst = skid_bytes;
+    if (skid.size() > skid_worst) begin
+      skid_worst = skid.size();
+      skid_worst_bytes = skid_bytes;
+      skid_where = $sformatf("cycle %0d, oldest beat accepted at cycle %0d (record %0d, last byte at position %0d), %0d beats not full",
+                             cycle, skid[0].accepted, skid[0].record, skid[0].last_pos, skid_sparse);
+    end
+    if (skid_sparse == 0 && skid.size() > skid_full_worst) begin
+      skid_full_worst = skid.size();
+      skid_full_worst_bytes = skid_bytes;
+    end
+  endfunction
+
   function automatic void take_group();
     if (s8_mark) begin
       finished.push_back('{mark: 1, record: 0, accepted: 0, entered: 0, left: 0, registered: cycle});
@@ -251,17 +328,23 @@ module latency_probe #(
         end
       end
     for (int slot = 0; slot < 5; slot++)
-      if (close_valid[slot])
+      if (close_valid[slot]) begin
         take_symbol(s8_pos + 16'(slot) - 16'd1, $sformatf("match end, closed at slot %0d", slot));
+        register_through(s8_pos + 16'(slot) - 16'd1);
+      end
     for (int lane = 0; lane < 4; lane++)
-      if (3'(lane) < s8_count && lane_kind[lane] == KIND_LITERAL)
+      if (3'(lane) < s8_count && lane_kind[lane] == KIND_LITERAL) begin
         take_symbol(s8_pos + 16'(lane), $sformatf("literal in lane %0d", lane));
+        register_through(s8_pos + 16'(lane));
+      end
     if (s8_last) begin
       if (ends.size() == 0) begin
         byte_errors++;
         $display("PROBE ERROR cycle %0d: record end at S9 without a tlast beat", cycle);
         return;
       end
+      ended_valid = 1;
+      ended_record = ends[0];
       finished.push_back('{mark: 0, record: ends.pop_front(), accepted: end_accepted.pop_front(),
                            entered: entered_at[s8_pos], left: left_at[s8_pos], registered: cycle});
     end
@@ -331,6 +414,7 @@ module latency_probe #(
       // the selector registers stage 8's symbols into S9 at an advancing edge
       if (advance && s8_valid)
         take_group();
+      measure_skid();
       if (m_axis_tvalid && m_axis_tready && m_axis_tlast)
         take_packet();
     end
@@ -353,6 +437,9 @@ module latency_probe #(
     end else begin
       $display("PROBE record_end_worst none");
     end
+    $display("PROBE skid_worst %0d beats (%0d bytes) at %s", skid_worst, skid_worst_bytes, skid_where);
+    $display("PROBE skid_full_worst %0d beats (%0d bytes), skid_bytes_worst %0d, open at the end %0d beats",
+             skid_full_worst, skid_full_worst_bytes, skid_bytes_worst, skid.size());
     $display("PROBE errors %0d", byte_errors);
   end
 
