@@ -195,10 +195,13 @@ names; flow items name the run record in runs/.
    * - DR-24
      - A match closed by the next group's lengths, with one bubble and two
        ``s1_hold`` cycles before that group enters S1, reaches the packer 15
-       cycles after its beat, against the bound of 13. Measured: gapless
-       records of 40 to 76 bytes whose groups put four distinct hashes into
-       one head bank reach the packer input 21 cycles after the input tlast beat (25
-       at the ports), against 13.
+       cycles after its beat, against the bound of 13. Measured at record
+       ends, the only symbols that the testbench sees: gapless records of 40
+       to 76 bytes whose groups put four distinct hashes into one head bank
+       reach the packer input 21 cycles after the input tlast beat (25 at the
+       ports), against 13, and the other runs at most 13 (run R16). Measured
+       for every symbol by the latency probe: 23 cycles in those records and
+       20 on the mixed workload (run R15).
      - high
      - Open, and not reachable for every input with two-port head banks that
        every lane writes: a group with four new hashes in one bank needs two

@@ -587,11 +587,17 @@ nominally) to the figure at the packer input.
      - 21
      - 26
      - Kerry-CE Specification, Latency
-   * - measured, records whose groups put four distinct hashes into one head
-       bank
+   * - measured by the testbench at record ends, records whose groups put
+       four distinct hashes into one head bank (the other runs: at most 13,
+       17 at the ports)
      - 21 (21 at S9 by the probe)
      - 25
-     - Kerry-CE Design Review, DR-24
+     - Kerry-CE Design Review, DR-24; run R16
+   * - measured by the probe for every symbol: those records, and the mixed
+       workload
+     - 23 and 20
+     -
+     - run R15
    * - measured, ECO revision, gapless short records with RECORD_RESET at 1
      -
      - 16
@@ -604,13 +610,43 @@ end only beyond the derived 21 cycles (26 at the ports), and the target is
 judged as the sign-off goal ``bench_max_packer_latency_cycles`` of at most 13,
 which the measured 21 cycles miss.
 
-The DMA buffer's skid is sized from the bound at the ports. The interval from
-the acceptance of a record's tlast beat to its packet's tlast beat is at most
-26 cycles, so at most 26 beats are accepted in it at one beat per cycle. A
-skid of 27 beats (108 bytes) covers these and one more for the DMA buffer's
-own registered ready. The 26 cycles are an upper bound built from the worst
-case of each rule, and not every step is shown to be reachable. The number of beats
-accepted in that interval was not measured.
+The DMA buffer's skid holds the beats that the block has accepted and whose
+symbols have not reached the packer input (Kerry-CE Specification, Latency,
+section Beats in flight). That count is set by what the block can keep, not
+by the latency figures: while the block holds its input it accepts beats more
+slowly than one a cycle, and an open match keeps up to 271 bytes in flight
+however fast they came.
+
+.. list-table:: Beats in flight and skid depth
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Input from the DMA buffer
+     - Derived bound
+     - Measured (run R15)
+     - Skid depth
+   * - records in full beats but the last, tlast on the beat with the last
+       byte
+     - 92 beats
+     - 79 beats (316 bytes)
+     - 93 beats (372 bytes)
+   * - beats of any size
+     - 343 beats, 322 bytes
+     - 145 beats (294 bytes)
+     - 344 beats
+
+The skid depth is the derived bound and one more beat for the DMA buffer's
+own registered ready. The bounds are built from the capacity of each part of
+the block (the open match past S9, S1 to S8 and the input buffer) and are not
+all shown to be reachable. The probe counted the beats in flight at every edge
+of the twelve testbench runs of both revisions, whatever the gaps,
+back-pressure and ENABLE of the run, and found 79 full beats with an open
+271-byte match, one less than the bound of 80 for a single record in full
+beats. The one-bank records of DR-24, which miss the latency goal, reached
+only 18 beats, because their holds keep the input buffer full and the input
+waits. The 27 beats that release 1.0 gave here were sized from the cycle
+bound at one beat a cycle and are too few: a record in full beats with a long
+match needs 80.
 
 The formatter receives one packet per record and one per File Mark, each
 ended by tlast. A core reset can cut an open packet without tlast, so the

@@ -591,10 +591,10 @@ The other kinds of traffic stay below these figures.
 So no symbol reaches the packer later than 25 cycles after its beat, and no
 record end later than 21 cycles. The figures are upper bounds built from the
 worst case of each rule and are not all shown to be reachable. A probe bound
-into the RTL under the testbench (``tests/latency_probe.sv``, record
-"DR-24 drain bubble attempt" in runs/) measured every symbol. On the
-testbench of the release it found at most 23 cycles to S9 for a symbol and 21
-for a record end, both in ``+test=latency``, whose one-bank records of 40 to
+into the RTL under the testbench (``tests/latency_probe.sv``) measures every
+symbol. On the testbench of the release (run R15 in runs/) it found at most
+23 cycles to S9 for a symbol and 21 for a record end, both in
+``+test=latency``, whose one-bank records of 40 to
 76 bytes move the held bank's urgent scrub visits across the record ends. The
 record-end bound is reached there. The worst symbol of the mixed workload took
 20 cycles, behind three holds and five bubbles of one urgent scrub visit.
@@ -625,6 +625,85 @@ lane, which the requirements fix, such a group needs two drain cycles once
 the bank's queue is full, and no bounded queue absorbs a long enough record.
 The 13-cycle bound holds only for inputs that put no more than two new
 entries per group into a bank on average over the queue's depth.
+
+Beats in flight
+---------------
+
+A beat is in flight from the edge that accepts it until every symbol that
+carries one of its bytes is registered at the packer input (S9). A beat
+without bytes that carries tlast is in flight until its record end is at S9,
+and a beat with neither bytes nor tlast carries nothing and is not counted.
+This is what a skid in front of the input port has to hold (Kerry-CE
+Integration Notes, Streams). Symbols reach S9 in position order, so the beats
+in flight at an edge are the newest accepted ones, back to the oldest beat
+that holds a byte of a symbol not yet at S9.
+
+While the block holds its input it accepts beats more slowly than one a
+cycle, so the count does not follow the cycle figures above. It is bounded by
+what the block can keep, whatever the holds, bubbles, back-pressure or ENABLE
+do.
+
+- Past S9, only the open match keeps bytes in flight. Literals and closed
+  matches are registered with their group. The selector cuts a match at 271
+  bytes, and one that has reached 271 bytes on its group's last byte is closed
+  with the next group, so at most 271 bytes of it have passed S9. An open
+  match runs to the last byte of the group at S9, so if it started in lane j
+  of its first group it has 4 - j + 4k bytes past S9 in k + 1 groups, and 271
+  bytes or fewer lie in at most 68 groups.
+- S1 to S8 hold at most eight groups of at most four bytes, 32 bytes. Each
+  group belongs to one record and ends at most one record.
+- The input buffer holds at most 16 bytes (``s_axis_tready`` is set only
+  when at most 12 remain after the edge), S0 included. An empty record takes
+  one slot, and a beat without bytes that ends a record whose bytes are in
+  the buffer takes none.
+
+So at most 271 + 32 + 16 = 319 bytes of symbols are in flight. The oldest
+beat in flight can also carry up to three bytes ahead of the open match, so
+the beats in flight carry at most 322 bytes. In beats:
+
+.. list-table:: Beats in flight, upper bounds
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Input
+     - Past S9
+     - S1 to S8
+     - Buffer
+     - Beats
+   * - one record in full beats
+     - 68
+     - 8
+     - 4
+     - 80
+   * - records in full beats but the last, tlast on the beat with the last
+       byte
+     - 68
+     - 8
+     - 16
+     - 92
+   * - any beats
+     - 271
+     - 40
+     - 32
+     - 343
+
+A record sent in full beats, with tlast on the beat that carries its last
+byte, has its groups and beats on the same four-byte boundaries, both counted
+from the record's first byte, so each group is one beat. The buffer then holds
+four full beats of one record, or up to 16 beats of records of one to three
+bytes. With beats of any size a byte of the open match can be a beat of its
+own, a group of S1 to S8 can carry four one-byte beats and a beat without
+bytes that ends its record, and the buffer can hold 16 one-byte beats and 16
+beats without bytes that end their records. Holds, bubbles and the latency
+goal's miss do not raise these counts: a held stage 1 keeps the buffer full,
+and the input waits.
+
+The figures are upper bounds built from the block's capacity. The probe
+counts the beats in flight at every edge of every testbench run. Its worst
+count is 79 full beats (316 bytes) with an open 271-byte match, against 80
+for one record in full beats, and 145 beats (294 bytes) in runs that send
+beats of one to three bytes (run R15 in runs/). The longest match, not the
+latency, sets the skid.
 
 Sizes and margins
 =================
