@@ -81,8 +81,11 @@ finish: $(FINAL_DIR)/$(DESIGN_TOP).gds
 # The GDS merge runs the open flow's stream-out script in klayout. The kit's
 # technology file names no LEF, and klayout then reads the DEF's folder as one,
 # so a run-time copy lists the LEFs by absolute path.
-$(FLOW_BUILD)/sg13g2.lyt: $(PLATFORM_DIR)/sg13g2.lyt flow.mk
-	sed 's|<lef-files></lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+$(FLOW_BUILD)/sg13g2.lyt.inputs: FORCE
+	$(call inputs_hash,$(PLATFORM_DIR)/sg13g2.lyt,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+$(FLOW_BUILD)/sg13g2.lyt: $(FLOW_BUILD)/sg13g2.lyt.inputs
+	sed 's|<lef-files></lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' $(PLATFORM_DIR)/sg13g2.lyt > $@
 
 # The kit ships the SRAMs' bit-cell edge and tap cells without shapes.
 SRAM_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
