@@ -9,8 +9,9 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci function early signoff own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco
 
-# landing checks: function of both revisions, flow through placement, early constraints, equivalence
-ci: function eco-function flow-ci early equivalence
+# landing checks: function of both revisions, the latency probe with its bounds on the beats in
+# flight, flow through placement, early constraints, equivalence
+ci: function eco-function latency_probe flow-ci early equivalence
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)

@@ -107,7 +107,8 @@ The test command, which CI runs at every landing, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) on both revisions, synthesis and the layout through legal
+coverage, mutants) on both revisions, the latency probe over every testbench
+run with its bounds on the beats in flight, synthesis and the layout through legal
 placement with the floorplan and scan check and the check for unconstrained
 endpoints, illegal macros and unconnected supplies, the sign-off command's
 early constraint check on the placed DEF, and the equivalence proof of the
@@ -120,13 +121,18 @@ rebuilds both revisions from a clean checkout to GDS, runs the whole sign-off
 command on each (signoff/kerry_ce.toml and signoff/kerry_ce_eco.toml), then
 the project's own checks (floorplan and scan targets, clock insertion delay
 and skew, scan shift through every chain, four-state simulation of the final
-netlist, equivalence) on both layouts, and writes both hand-off sets. With
-`SIGNOFF_FLAGS=--record` it renews runs/signoff.csv. `make eco` builds the
+netlist, equivalence) on both layouts, and writes both hand-off sets, whose
+manifests name the commit that was checked out when the run began and say
+whether the tree differed from it then or was changed by the run. With
+`SIGNOFF_FLAGS=--record` it renews runs/signoff.csv. `make drc-extra` runs the
+kit's extra DRC rules on both layouts (40 minutes on ten cores for both, run R14), which the
+sign-off configurations leave out. `make eco` builds the
 ECO revision alone from the base layout, `make handoff` and `make eco-handoff`
 write the hand-off sets (GDS, LEF, netlist, SPEF and Liberty per corner,
 standalone SDC per mode and corner, sign-off reports, manifest) into
 `build/flow/handoff/kerry_ce_base` and `build/eco/flow/handoff/kerry_ce_eco`,
-`make latency_probe` measures the latency of every symbol, `make unit_cells`
+`make latency_probe` measures the latency of every symbol and the beats in
+flight, `make unit_cells`
 counts cells per unit, and `make picture` draws the placement and the routed
 block.
 
