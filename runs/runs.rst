@@ -165,8 +165,26 @@ layout, has a record of its own.
      - 0
      - sign-off +0.124 (both)
      - 0
-     - 0, extra rules 0
+     - 0; extra rules not finished (0 in R14)
      - 72,760 cells, die 4.150 mm2; ECO 13 cells more
+   * - R14
+     - the R13 layouts rebuilt from commit d891810, the kit's extra DRC rules on both (``make drc-extra``)
+     - GDS, DRC with the extra rules
+     - as R13
+     - 
+     - 
+     - 0
+     - 0 in 862 rules, both revisions
+     - same DEF files as R13
+   * - R15
+     - latency probe with the beats in flight, both revisions (RTL only)
+     - testbench runs
+     - not judged
+     - 
+     - 
+     - 
+     - 
+     - 79 full beats in flight at most (bound 80)
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
