@@ -640,9 +640,10 @@ own registered ready. The bounds are built from the capacity of each part of
 the block (the open match past S9, S1 to S8 and the input buffer) and are not
 all shown to be reachable. The probe counted the beats in flight at every edge
 of the twelve testbench runs of both revisions, whatever the gaps,
-back-pressure and ENABLE of the run, and found 79 full beats with an open
-271-byte match, one less than the bound of 80 for a single record in full
-beats. The one-bank records of DR-24, which miss the latency goal, reached
+back-pressure and ENABLE of the run, and found 79 full beats, one less than the bound of 80 for a single record
+in full beats: 316 bytes, of which at least 265 were of an open match past
+S9, since S1 to S8 and the buffer hold at most 48 and the oldest beat at most
+three bytes ahead of the match. The one-bank records of DR-24, which miss the latency goal, reached
 only 18 beats, because their holds keep the input buffer full and the input
 waits. The 27 beats that release 1.0 gave here were sized from the cycle
 bound at one beat a cycle and are too few: a record in full beats with a long

@@ -700,8 +700,8 @@ and the input waits.
 
 The figures are upper bounds built from the block's capacity. The probe
 counts the beats in flight at every edge of every testbench run. Its worst
-count is 79 full beats (316 bytes) with an open 271-byte match, against 80
-for one record in full beats, and 145 beats (294 bytes) in runs that send
+count is 79 full beats (316 bytes, so at least 265 of them in an open match
+past S9), against 80 for one record in full beats, and 145 beats (294 bytes) in runs that send
 beats of one to three bytes (run R15 in runs/). The longest match, not the
 latency, sets the skid.
 

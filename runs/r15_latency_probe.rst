@@ -55,9 +55,10 @@ bubbles::
 Beats in flight
 ===============
 
-The most beats in flight were 79 full beats carrying 316 bytes, in ten of the
-twelve runs: an open match of 271 bytes past S9 and the groups and buffer
-behind it. The derived bound for one record in full beats is 80. Runs that
+The most beats in flight were 79 full beats carrying 316 bytes, in nine of
+the twelve runs. S1 to S8 and the input buffer hold at most 48 bytes, and
+the oldest beat at most three bytes ahead of the match, so at least 265 of
+them belonged to an open match past S9. The derived bound for one record in full beats is 80. Runs that
 send beats of one to three bytes reached 145 beats (``+test=records``, 294
 bytes) and 138 (``+test=backpressure``). The one-bank records of
 ``+test=latency``, which miss the latency goal, reached only 18 beats, since
