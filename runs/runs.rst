@@ -185,6 +185,15 @@ layout, has a record of its own.
      - 
      - 
      - 79 full beats in flight at most (bound 80)
+   * - R16
+     - ``make signoff`` of both revisions from a clean checkout of commit a3d51ae, release 1.0.1
+     - GDS, SIGNOFF OPEN for both (latency goal), own checks passed
+     - sign-off +0.264 (ECO +0.263)
+     - 0
+     - sign-off +0.124 (both)
+     - 0
+     - 0 (extra rules in R14)
+     - same DEF files as R13
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1

@@ -15,12 +15,20 @@ Kerry-CE Integration Notes, Kerry-CE ECO Revision, Kerry-CE Release Notes).
 
 ## Status
 
-Release 1.0. Neither revision is signed off: run R13, `make signoff` from a
-clean checkout of commit fd45066, ended SIGNOFF OPEN for both, with 28 (base) and 29 (ECO)
-checks passed and only the locked latency goal open. Every layout, timing,
-DRC, LVS, IR-drop, crossing, equivalence, testbench, coverage, mutant and
-netlist-run check passed in both revisions, and so did every own check.
-Commits after fd45066 change only documents and records.
+Release 1.0.1. Neither revision is signed off: run R16, `make signoff` from a
+clean checkout of commit a3d51ae, ended SIGNOFF OPEN for both, with 28 (base)
+and 29 (ECO) checks passed and only the locked latency goal open. Every
+layout, timing, DRC, LVS, IR-drop, crossing, equivalence, testbench,
+coverage, mutant and netlist-run check passed in both revisions, and so did
+every own check. The layouts are those of release 1.0 (the DEF files of run
+R13), and the kit's extra DRC rules found 0 markers on both (run R14).
+Commits after a3d51ae change only documents and records.
+
+| level | sign-off configuration | state |
+|---|---|---|
+| `kerry_ce` (base revision, 115 MHz) | signoff/kerry_ce.toml | SIGNOFF OPEN, latency goal (run R16) |
+| `kerry_ce_eco` (ECO revision, 115 MHz) | signoff/kerry_ce_eco.toml | SIGNOFF OPEN, latency goal (run R16) |
+| `kerry_ce_125`, `kerry_ce_125_eco` (125 MHz grade) | none yet | locked limits copied; levels not built, the grade is the next release |
 
 The open goal is `bench_max_packer_latency_cycles` at most 13: records whose
 groups put four distinct hashes into one head bank reach the packer input 21
@@ -32,20 +40,29 @@ testbench fails a run only beyond the derived worst case of 21 cycles at a
 record end (25 for any symbol), because the sign-off command judges coverage,
 mutants and the netlist runs only on a passing testbench.
 
-Closed in this release:
+Closed in release 1.0.1:
 
-- Latency judged as a goal, with the worst case derived for every symbol and
-  measured by a probe (23 cycles for a symbol, 21 at a record end); DR-24's
-  drain-bubble attempt rebuilt and recorded.
-- Coverage, mutants and netlist runs judged on the frozen RTL in both
-  revisions; every mutant survivor has a better test or a listed reason.
-- The clock check on sign-off's corner parasitics, which found 0.618 ns of
-  skew, and the clock tree rebuilt with a tighter skew bound (run R12).
-- Cells per unit, the corrected size estimate, the throughput margin, and the
-  stage-1 clock gating trial (kept ungated, with the power report as reason).
-- Hand-off sets of both revisions with standalone constraints checked
-  against sign-off and the sign-off reports; the kit's extra DRC rules run
-  on both layouts of run R11 (0 markers).
+- The kit's extra DRC rules on both release layouts: 862 rules, 0 markers,
+  40 minutes for both side by side (run R14, `make drc-extra`).
+- The hand-off manifests name the commit that was checked out when `make
+  signoff` began, say whether the tree differed from it then, and list what
+  the run changed afterwards (runs/signoff.csv under `--record`).
+- The beats in flight, which the DMA buffer's skid has to hold, derived in
+  the Kerry-CE Specification (Latency, Beats in flight) and counted by the
+  probe at every edge of every testbench run: 79 full beats at most against a
+  bound of 80 for one record in full beats (92 for records in full beats),
+  145 beats with beats of one to three bytes (run R15). The Integration Notes
+  size the skid at 93 beats, where release 1.0 gave 27 from the cycle bound.
+- The latency figures of the testbench (record ends) and of the probe (every
+  symbol) given apart, each with its run.
+- Each make target defined once; the locked testbench and the 125 MHz limits
+  copied into the project, and `signoff lock` passes on 4 files.
+
+Closed in release 1.0: the latency goal's derivation and probe, coverage,
+mutants and netlist runs on the frozen RTL, the clock check on corner
+parasitics and the tree rebuilt with a tighter skew bound (run R12), cells
+per unit, the stage-1 clock gating trial, and the hand-off sets (Kerry-CE
+Release Notes).
 
 Open, with figures and causes:
 
@@ -54,27 +71,26 @@ Open, with figures and causes:
   changes a ring word that no read can use, because the write buffer's stall
   keeps the ring within five words, and survivor 113 lets a token without
   bytes run through the pipeline after a core reset, which sends nothing.
-- The kit's extra DRC rules on the R13 layouts: runs of both were started
-  after R13 and had not finished when the release landed, so the release
-  layouts, whose clock tree differs from R11's, are unchecked with those
-  rules. The sign-off configurations leave them out, as the release bars do
-  above 10,000 cells.
 - Metal density is not checked in the block, which has no metal fill; the
   chip top fills and checks it (Kerry-CE Integration Notes).
 - The scrub bubble request stays up while the scrubber waits and checks
   (DR-30), which costs throughput and latency on data that starves a head
   bank's second port. The frozen RTL keeps it.
+- The sign-off configurations leave the kit's extra DRC rules out, as the
+  release bars do above 10,000 cells; `make drc-extra` runs them apart, and
+  `make signoff` does not.
 - The duplicates tool's pairs in the frozen RTL and the constraints (the two
   SRAM wrappers, the per-stage floor-window logic, the crossing block in both
   SDCs) are left as they are, because changing them would reopen the frozen
-  RTL and the recorded layout.
+  RTL and the recorded layout. Release 1.0.1 adds one pair of the same shape
+  in the latency probe, between its result declarations.
 
 ## Targets and results
 
-Figures are from run R13 (commit fd45066): sign-off figures from the sign-off
-command's reports, the clock figures from the project's clock check on the
-same layouts (sign-off's corner RC), and the testbench figures from the RTL
-runs of the same sign-off.
+Figures are from run R16 (commit a3d51ae) unless a row names another run:
+sign-off figures from the sign-off command's reports, the clock figures from
+the project's clock check on the same layouts (sign-off's corner RC), and the
+testbench figures from the RTL runs of the same sign-off.
 
 | target | required | base revision | ECO revision |
 |---|---|---|---|
@@ -91,11 +107,12 @@ runs of the same sign-off.
 | layers | signals Metal1 to Metal5, grid TopMetal1, nothing on TopMetal2 | routing check passed | routing check passed |
 | static IR drop, fed where the chip's TopMetal2 crosses TopMetal1 | <= 3% per rail | 0.144% worst rail (VSS, 1.73 mV) | 0.144% worst rail (VSS, 1.73 mV) |
 | throughput, mixed workload | >= 3.0 bytes per cycle | 3.203 (6.8% margin) | 3.203 |
-| latency to the packer input (locked goal) | <= 13 cycles | 21 in the one-bank records, 13 in every other run (open) | 21, as the base |
+| latency to the packer input (locked goal) | <= 13 cycles | testbench, record ends (the only symbols it sees): 21 in the one-bank records, at most 13 in every other run (R16); probe, every symbol: 23 in the one-bank records, 20 on the mixed workload (R15); open | the same figures (R16, R15) |
+| beats in flight (the DMA skid) | reported | 79 full beats at most, bound 80 for one record (92 for records in full beats); 145 with beats of one to three bytes; skid of 93 beats (R15) | the same (R15) |
 | testbench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 mutants | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 mutants |
 | netlist runs | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 |
 | DRC and LVS | clean, no waiver | 0 markers, LVS 12 of 12 | 0 markers, LVS 12 of 12 |
-| DRC with the kit's extra rules | clean | 0 markers, 862 rules, on the layout of R11; not finished on the R13 layout | 0 markers on the layout of R11; not finished on the R13 layout |
+| DRC with the kit's extra rules | clean | 0 markers, 862 rules (R14, the R13 layout) | 0 markers, 862 rules (R14, the R13 layout) |
 | ECO disturbance | at most 200 existing cells moved, frozen macros, pins, grid and tree | | 0 moved, 0 removed, 13 added, 35 nets rerouted, frozen check 7 of 7 |
 | cells | about 73,000 (corrected from the plan's 30,000, Kerry-CE Specification, Utilization and core size) | 72,760 synthesized, 68,693 logic cells | the same and 13 added cells |
 | power, mixed workload, typical corner | reported | 106.2 mW | 106.2 mW |
@@ -112,8 +129,9 @@ run with its bounds on the beats in flight, synthesis and the layout through leg
 placement with the floorplan and scan check and the check for unconstrained
 endpoints, illegal macros and unconnected supplies, the sign-off command's
 early constraint check on the placed DEF, and the equivalence proof of the
-placed netlist against the RTL. It took 18 minutes on this machine while
-other runs shared it.
+placed netlist against the RTL. From a clean clone of commit a3d51ae, with
+an empty HOME and `SIGNOFF_CORES=4`, `.ci/run` took 16 minutes 50 seconds on
+this machine while run R16 shared it.
 
     make signoff
 
