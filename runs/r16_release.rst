@@ -42,6 +42,17 @@ The hand-off manifests begin::
   commit a3d51ae35a603ca9d11e4393a6a6707d0ad75986
   source tree at the start of the build: clean
 
+The manifest's other lines were tried once after R16, in its clone, on a set
+of one file: with README.md changed before ``handoff_reports.py state`` and
+runs/signoff.csv changed after it, the manifest read::
+
+  commit a3d51ae35a603ca9d11e4393a6a6707d0ad75986
+  source tree at the start of the build: differs from the commit in README.md
+  changed by the build before the set was written: runs/signoff.csv
+
+and with a missing state file the writer stopped with "no source state" and
+exit 1.
+
 .. list-table:: R16 figures
    :header-rows: 1
    :widths: 44 28 28
