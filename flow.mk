@@ -93,12 +93,12 @@ SRAM_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|L
 define merge_gds
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(1) \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(call sram_view,gds,$(master).gds))" \
-	  -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(FLOW_BUILD)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(4) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 || (rm -f $(2); tail -20 $(3); false)
 endef
 
 $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/finish.odb $(FLOW_BUILD)/sg13g2.lyt
-	$(call merge_gds,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,$(FLOW_BUILD)/logs/merge_gds.log)
+	$(call merge_gds,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,$(FLOW_BUILD)/logs/merge_gds.log,$(FLOW_BUILD)/sg13g2.lyt)
 endif
 
 # hand-off views of the finished block, in a folder named after the revision;
@@ -227,7 +227,7 @@ $(ECO_BUILD)/finish.odb: $(ECO_BUILD)/finish.inputs
 	@grep -E '^eco' $(ECO_BUILD)/logs/eco.log
 
 $(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_BUILD)/finish.odb $(BASE_BUILD)/sg13g2.lyt
-	$(call merge_gds,$(ECO_FINAL)/$(DESIGN_TOP).def,$@,$(ECO_BUILD)/logs/merge_gds.log)
+	$(call merge_gds,$(ECO_FINAL)/$(DESIGN_TOP).def,$@,$(ECO_BUILD)/logs/merge_gds.log,$(BASE_BUILD)/sg13g2.lyt)
 
 eco: $(ECO_FINAL)/$(DESIGN_TOP).gds
 
