@@ -115,7 +115,10 @@ module latency_probe #(
   longint unsigned byte_errors = 0;
 
   // beats in flight: accepted beats whose symbols have not all been registered at S9, in
-  // acceptance order. A beat is full when it carries four bytes, or tlast and at least one byte. A beat with bytes is done once a registered symbol ends on or after its last byte;
+  // acceptance order. A beat is full when it carries four bytes, or tlast and at least one byte,
+  // and every earlier beat of its record carried four bytes, so that its record's beats and
+  // groups share their boundaries. A beat with bytes is done once a registered symbol ends on or
+  // after its last byte;
   // a beat without bytes that carries tlast is done once its record end is at S9. A beat
   // without bytes or tlast carries nothing and is not counted.
   typedef struct {
@@ -178,6 +181,7 @@ module latency_probe #(
 
   function automatic void take_beat();
     int unsigned slot = record % RECORDS;
+    bit full;
     if (!record_open) begin
       record_open = 1;
       record_start[slot] = cycle;
@@ -187,11 +191,12 @@ module latency_probe #(
     if (!s_axis_tlast && s_axis_tkeep != 4'b1111)
       record_sparse[slot] = 1;
     if (s_axis_tkeep != 4'b0000 || s_axis_tlast) begin
-      skid.push_back('{end_only: s_axis_tkeep == 4'b0000, full: s_axis_tkeep == 4'b1111 || (s_axis_tlast && s_axis_tkeep != 4'b0000),
+      full = !record_sparse[slot] && (s_axis_tkeep == 4'b1111 || (s_axis_tlast && s_axis_tkeep != 4'b0000));
+      skid.push_back('{end_only: s_axis_tkeep == 4'b0000, full: full,
                        last_pos: position + 16'($countones(s_axis_tkeep)) - 16'd1, record: record,
                        bytes: $countones(s_axis_tkeep), accepted: cycle});
       skid_bytes += $countones(s_axis_tkeep);
-      if (!(s_axis_tkeep == 4'b1111 || (s_axis_tlast && s_axis_tkeep != 4'b0000)))
+      if (!full)
         skid_sparse++;
     end
     for (int lane = 0; lane < 4; lane++)
