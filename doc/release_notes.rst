@@ -12,7 +12,10 @@ because the kit's extra DRC rules found no marker on either release layout.
 Neither revision is signed off: the sign-off command ended SIGNOFF OPEN for
 both, with every check passed and the locked latency goal missed, as in
 release 1.0. The release is tagged ``v1.0.1`` where the repository keeps
-tags. Commits after a3d51ae change only documents and records.
+tags. Commits after a3d51ae change documents and records and two things that
+no layout reads: the GDS merge takes its technology file from the rule that
+depends on it, the same file as before, and the latency probe counts a beat
+as full only in a record of full beats (run R15, same figures).
 
 Changes
 -------

@@ -2,7 +2,7 @@
 R15 Latency probe with the beats in flight, release 1.0.1
 =========================================================
 
-R15 is ``make latency_probe`` with the probe files of commit ca22422, once
+R15 is ``make latency_probe`` with the probe of commit c9a9df3, once
 for the base revision (``design.json``) and once for the ECO revision (``PROBE_DESIGN=build/eco/src/design.json``), in Verilator with
 ``+verilator+seed+1``. The RTL and the testbench are those of release 1.0.
 The probe (``tests/latency_probe.sv``) now also counts, at every edge of
@@ -11,7 +11,17 @@ been registered at the packer input (S9), as the Kerry-CE Specification,
 Latency, section Beats in flight, defines them. The runner
 (``tests/latency_probe.py``) fails a run whose count exceeds the derived
 bounds: 343 beats, 322 bytes, and 92 beats while every beat in flight is full
-(four bytes, or tlast with at least one byte).
+(four bytes, or tlast with at least one byte, in a record whose earlier beats
+all carried four bytes).
+
+R15 was first run with the probe of commit ca22422, which counted a full beat
+as full whatever the record's earlier beats carried. The bound of 92 beats
+holds only for records sent in full beats from their first byte, so commit
+c9a9df3 counts a beat as full only when its record's earlier beats were full
+too, and R15 was run again on both revisions with that probe. Every figure of
+the tables below came out the same in both runs; only the count of beats that
+are not full in the worst lines of ``+test=records`` (135 before, 145 after)
+and ``+test=backpressure`` (130 before, 138 after) changed.
 
 Both revisions gave the same figures in every run but ``controls``, which the
 ECO revision runs with more records. All 12 runs of each revision passed the
@@ -65,7 +75,7 @@ bytes) and 138 (``+test=backpressure``). The one-bank records of
 their holds keep the input buffer full and the input waits::
 
   workload: skid 79 beats (316 bytes) at cycle 9134, oldest beat accepted at cycle 9051 (record 17, last byte at position 27335), 0 beats not full
-  records: skid 145 beats (294 bytes) at cycle 2117, oldest beat accepted at cycle 1968 (record 244, last byte at position 2770), 135 beats not full
+  records: skid 145 beats (294 bytes) at cycle 2117, oldest beat accepted at cycle 1968 (record 244, last byte at position 2770), 145 beats not full
   latency: skid 18 beats (69 bytes) at cycle 5292, oldest beat accepted at cycle 5273 (record 96, last byte at position 15287), 0 beats not full
 
 The bound check was seen to fail once: with ``--skid-full-beats 78`` the

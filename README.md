@@ -22,7 +22,11 @@ layout, timing, DRC, LVS, IR-drop, crossing, equivalence, testbench,
 coverage, mutant and netlist-run check passed in both revisions, and so did
 every own check. The layouts are those of release 1.0 (the DEF files of run
 R13), and the kit's extra DRC rules found 0 markers on both (run R14).
-Commits after a3d51ae change only documents and records.
+Commits after a3d51ae change documents and records and two things that no
+layout reads: the GDS merge takes its technology file from the rule that
+depends on it, the same file as before (both merges were run again with it),
+and the latency probe counts a beat as full only in a record of full beats
+(run R15 was run again with it, with the same figures).
 
 | level | sign-off configuration | state |
 |---|---|---|
@@ -88,6 +92,9 @@ Open, with figures and causes:
 ## Targets and results
 
 Figures are from run R16 (commit a3d51ae) unless a row names another run:
+R14 ran the extra DRC rules with commit 7964d68 on the layouts rebuilt from
+commit d891810, the same DEF files as R16, and R15 ran the latency probe of
+commit c9a9df3 on the RTL of both revisions. The sources of the figures are:
 sign-off figures from the sign-off command's reports, the clock figures from
 the project's clock check on the same layouts (sign-off's corner RC), and the
 testbench figures from the RTL runs of the same sign-off.
