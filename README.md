@@ -136,9 +136,10 @@ run with its bounds on the beats in flight, synthesis and the layout through leg
 placement with the floorplan and scan check and the check for unconstrained
 endpoints, illegal macros and unconnected supplies, the sign-off command's
 early constraint check on the placed DEF, and the equivalence proof of the
-placed netlist against the RTL. From a clean clone of commit a3d51ae, with
-an empty HOME and `SIGNOFF_CORES=4`, `.ci/run` took 16 minutes 50 seconds on
-this machine while run R16 shared it.
+placed netlist against the RTL. From a clean clone of commit 70ce911, with
+an empty HOME and nothing else running, `.ci/run` took 13 minutes 22 seconds
+on this machine (16 minutes 50 seconds on commit a3d51ae with
+`SIGNOFF_CORES=4` while run R16 shared it).
 
     make signoff
 
