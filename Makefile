@@ -1,45 +1,61 @@
+include grades.mk
 include eco/eco.mk
 include flow.mk
 
-CONFIG := signoff/kerry_ce.toml
-ECO_CONFIG := signoff/kerry_ce_eco.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci function early signoff own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco
+.PHONY: ci ci-grades function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco
 
-# landing checks: function of both revisions, the latency probe with its bounds on the beats in
-# flight, flow through placement, early constraints, equivalence
-ci: function eco-function latency_probe flow-ci early equivalence
+# Every target works on one grade's pair of levels, GRADE=115 (the default) or
+# GRADE=125; CI and the whole sign-off take every grade.
 
-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+# landing checks: function of both revisions of every grade, the latency probe with its
+# bounds on the beats in flight, flow through placement, early constraints, equivalence
+ci: function eco-function latency_probe flow-ci early equivalence ci-grades
 
-early: $(FLOW_BUILD)/place.odb
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early -j $(SIGNOFF_CORES)
+ci-grades:
+	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) &&) true
+
+function: $(GRADE_DESIGN)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL) -j $(SIGNOFF_CORES)
+
+early: $(FLOW_BUILD)/place.odb $(GRADE_DESIGN)
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early_$(LEVEL) -j $(SIGNOFF_CORES)
 
 # the project's own checks of what the sign-off command does not measure
 own-checks: check_floorplan check_clock scan_shift four_state
 
 # the same on the ECO's layout, against the patched RTL; its placement is the base revision's
 eco-own-checks: eco
-	$(MAKE) check_clock scan_shift four_state equivalence FLOW_BUILD=$(ECO_BUILD) NETSIM_DIR=build/eco/netsim \
+	$(MAKE) check_clock scan_shift four_state equivalence FLOW_BUILD=$(ECO_BUILD) NETSIM_DIR=$(GRADE_DIR)/eco/netsim \
 	  EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN_TOP).v RTL_FILES="$(sort $(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv))"
 
 # hand-off views of the ECO's layout; its layout comes from the ECO stage, never from the base stages
 eco-handoff: eco
-	$(MAKE) handoff FLOW_BUILD=$(ECO_BUILD) HANDOFF_NAME=$(DESIGN_TOP)_eco SIGNOFF_DIR=build/signoff/$(DESIGN_TOP)_eco \
+	$(MAKE) handoff FLOW_BUILD=$(ECO_BUILD) HANDOFF_NAME=$(LEVEL)_eco SIGNOFF_DIR=build/signoff/$(LEVEL)_eco \
 	  HANDOFF_ECO_LOGS="$(ECO_BUILD)/logs/edits.log $(ECO_BUILD)/logs/eco.log" -o $(ECO_BUILD)/finish.odb -o $(ECO_FINAL)/$(DESIGN_TOP).gds
 
-# the whole sign-off from a clean checkout: both revisions to GDS, the command, the own checks and the hand-off sets.
-# The commit and the changed files are taken before anything is built, since --record renews
-# runs/signoff.csv, and the hand-off manifests name that state.
+# The whole sign-off from a clean checkout: for every grade in SIGNOFF_GRADES, both
+# revisions to GDS, the command on each level, the own checks and the hand-off sets.
+# 'make -j2 signoff SIGNOFF_CORES=7' runs the two grades side by side. The commit and
+# the changed files are taken once, before anything is built, since --record renews
+# runs/signoff.csv, and every hand-off manifest names that state.
 SOURCE_STATE := build/source_state.json
+SIGNOFF_GRADES ?= $(GRADES)
 
-signoff:
+signoff: $(SIGNOFF_GRADES:%=signoff-grade-%)
+
+source-state:
+	@mkdir -p $(dir $(SOURCE_STATE))
 	python3 scripts/handoff_reports.py state --out $(SOURCE_STATE)
-	$(MAKE) finish eco signoff/kerry_ce.sources.toml
+
+signoff-grade-%: source-state
+	$(MAKE) signoff-grade GRADE=$*
+
+signoff-grade:
+	$(MAKE) finish eco $(GRADE_DESIGN) signoff/$(LEVEL).sources.toml
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks equivalence
@@ -59,10 +75,10 @@ endef
 
 drc-extra: drc-extra-base drc-extra-eco
 
-drc-extra-base: finish
-	$(call drc_extra,$(CONFIG),base)
+drc-extra-base: finish $(GRADE_DESIGN)
+	$(call drc_extra,$(CONFIG),$(LEVEL))
 
 drc-extra-eco: eco
-	$(call drc_extra,$(ECO_CONFIG),eco)
+	$(call drc_extra,$(ECO_CONFIG),$(LEVEL)_eco)
 
 include tests/latency_probe.mk

@@ -4,8 +4,8 @@ include tools/tools.mk
 # the ECO stage alone, so a call with FLOW_BUILD=$(ECO_BUILD) (the ECO's checks
 # and hand-off views) defines no base layout stage for its folder, and every
 # target has one rule.
-BASE_BUILD := build/flow
-ECO_BUILD := build/eco/flow
+BASE_BUILD := $(GRADE_DIR)/flow
+ECO_BUILD := $(GRADE_DIR)/eco/flow
 FLOW_BUILD ?= $(BASE_BUILD)
 FLOW_SDC ?= constraints/func.sdc
 DESIGN_TOP ?= kerry_ce
@@ -16,7 +16,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTERS := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(PDK_LIBS)/sg13g2_sram/$(1)/$(2))
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/router_hook.tcl tools/tools.mk
+FLOW_SCRIPTS := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl tools/router_hook.tcl tools/tools.mk
 
 export FLOW_BUILD FLOW_HOME DESIGN_TOP
 export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -103,8 +103,8 @@ endif
 
 # hand-off views of the finished block, in a folder named after the revision;
 # the GDS top cell, the module and the Liberty cell stay kerry_ce
-HANDOFF_NAME ?= $(DESIGN_TOP)_base
-SIGNOFF_DIR ?= build/signoff/$(DESIGN_TOP)
+HANDOFF_NAME ?= $(LEVEL)_base
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 HANDOFF_DIR := $(FLOW_BUILD)/handoff/$(HANDOFF_NAME)
 HANDOFF_BASE := $(HANDOFF_DIR)/$(HANDOFF_NAME)
 HANDOFF_CORNERS := slow fast
@@ -263,7 +263,7 @@ flow-clean:
 include tools/equivalence.mk
 
 # IR-drop feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps
-signoff/kerry_ce.sources.toml: $(FINAL_DIR)/$(DESIGN_TOP).def scripts/power_sources.py
+signoff/$(LEVEL).sources.toml: $(FINAL_DIR)/$(DESIGN_TOP).def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 include tools/netlist_sims.mk
 include tools/unit_cells.mk

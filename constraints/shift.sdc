@@ -1,5 +1,9 @@
 source /opt/signoff/sdc.tcl
 
+# the level sets the core clock's period: sign-off's mode variables and the flow's
+# environment both give CORE_PERIOD_NS, and an SDC read without it stops here
+set core_period $::env(CORE_PERIOD_NS)
+
 # clocks
 # both trees shift at the tester's 25 MHz and are timed together, because chains never cross between them
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -42,7 +46,7 @@ set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
 # asynchronous resets
 # scan mode bypasses the reset synchronizers, so the pins reach every flop's clear; the tester holds them still while shifting
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # no hold check across the asynchronous boundary
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
@@ -50,12 +54,12 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # these paths only matter in functional mode, but the scan flops keep their data arcs while shifting, so the same bounds apply: request and acknowledge each enter a two-flop synchronizer, and the held request fields and read data stay still while the strobe that samples them rises, so each path is bounded to one core period and its hold check is cut
 set request_held [get_cells {u_reg_port.request$* u_reg_port.request_*}]
 set request_taken [get_cells {u_reg_port.u_request_sync.stage* u_reg_port.acc_write* u_reg_port.acc_addr* u_reg_port.acc_wdata*}]
-set_max_delay 8.695 -ignore_clock_latency -from $request_held -to $request_taken
+set_max_delay $core_period -ignore_clock_latency -from $request_held -to $request_taken
 # no hold check across the asynchronous boundary
 set_false_path -hold -from $request_held -to $request_taken
 # acknowledge and read data back to reg_clk
 set answer_held [get_cells {u_reg_port.core_ack$* u_reg_port.read_hold*}]
 set answer_taken [get_cells {u_reg_port.u_ack_sync.stage* u_reg_port.reg_rdata*}]
-set_max_delay 8.695 -ignore_clock_latency -from $answer_held -to $answer_taken
+set_max_delay $core_period -ignore_clock_latency -from $answer_held -to $answer_taken
 # no hold check across the asynchronous boundary
 set_false_path -hold -from $answer_held -to $answer_taken

@@ -1,23 +1,25 @@
 # ECO revision: the base sources with the record reset patch applied, in a folder of their own
-ECO_SOURCE_DIR := build/eco/src
+ECO_SOURCE_DIR := $(GRADE_DIR)/eco/src
 ECO_SOURCES := $(ECO_SOURCE_DIR)/design.json
 ECO_PATCH := eco/record_reset.patch
 ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv)) design.json
 
 .PHONY: eco-src eco-function
 
-build/eco/src.inputs: FORCE
-	$(call inputs_hash,$(ECO_BASE_FILES) $(ECO_PATCH) eco/eco.mk,$(ECO_BASE_FILES))
+$(GRADE_DIR)/eco/src.inputs: FORCE
+	$(call inputs_hash,$(ECO_BASE_FILES) $(ECO_PATCH) eco/eco.mk scripts/grade.py,$(ECO_BASE_FILES) $(CORE_PERIOD_NS))
 
-# design.json of the copy names the patched files, so that sign-off reads them and not rtl/
-$(ECO_SOURCES): build/eco/src.inputs
+# design.json of the copy names the patched files, so that sign-off reads them and not rtl/,
+# and gives the grade's core period
+$(ECO_SOURCES): $(GRADE_DIR)/eco/src.inputs
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)
 	cp --parents $(ECO_BASE_FILES) $(ECO_SOURCE_DIR)
 	patch -p1 -s -d $(ECO_SOURCE_DIR) < $(ECO_PATCH)
 	sed -i -E 's#"(rtl|model|tb)/#"$(ECO_SOURCE_DIR)/\1/#g' $@
+	python3 scripts/grade.py design $@ $@ $(CORE_PERIOD_NS)
 
 eco-src: $(ECO_SOURCES)
 
 eco-function: $(ECO_SOURCES)
-	signoff run signoff/kerry_ce_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function -j $(SIGNOFF_CORES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL)_eco -j $(SIGNOFF_CORES)
