@@ -1,7 +1,7 @@
 # scan shift and four-state runs of the routed netlist
 
 SIM_TOOL := poppy
-NETSIM_DIR ?= build/netsim
+NETSIM_DIR ?= $(GRADE_DIR)/netsim
 NETSIM_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).v
 SRAM_MODELS := $(PDK_LIBS)/sg13g2_sram/verilog
 CELL_MODELS := $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -25,6 +25,6 @@ scan_shift: $(NETSIM_DIR)/scan_chains.svh tests/scan_shift_tb.sv
 
 four_state: $(NETSIM_NETLIST) tests/four_state_tb.sv
 	@mkdir -p $(NETSIM_DIR)
-	@cd $(NETSIM_DIR) && $(RUN_NETSIM) $(abspath tests/four_state_tb.sv) --top four_state_tb > four_state.log 2>&1; \
+	@cd $(NETSIM_DIR) && $(RUN_NETSIM) -G CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(abspath tests/four_state_tb.sv) --top four_state_tb > four_state.log 2>&1; \
 	status=$$?; grep -E '^(s_axis|WINDOW|IN_BYTES|core cycles|first unknown|no reg_ack|reg_ack|FOUR)' four_state.log || tail -20 four_state.log; \
 	grep -q '^FOUR-STATE PASS' four_state.log && exit $$status || exit 1
