@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # SDC can only find once the tree stands, so it is read again here.
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+apply_flow_limits
 set_propagated_clock [all_clocks]
 report_clock_latency
 report_clock_skew

@@ -79,13 +79,19 @@ proc eco_move {inst_name pin_name kind args} {
   lappend ::left_nets [$old getName]
 }
 
+# cells that the changed netlist no longer has; their loads move below
+set removed_cells {}
+proc eco_removed {name master} {
+  lappend ::removed_cells $name
+}
+
 # new cells and their inputs come first, because a move can leave a start
 # cell's output unread only until a new cell takes it
 set left_nets {}
 set edits [open $eco_dir/edits.tcl]
 set lines [split [read $edits] "\n"]
 close $edits
-foreach kind {eco_cell eco_input eco_move} {
+foreach kind {eco_removed eco_cell eco_input eco_move} {
   foreach line $lines {
     if {[lindex $line 0] eq $kind} {
       {*}$line
@@ -98,6 +104,12 @@ foreach name $left_nets {
     remove_unread_net $net
   }
 }
+foreach name $removed_cells {
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: $name leaves the changed netlist, but the routed block still reads it"
+  }
+}
+puts "eco: [llength $removed_cells] cells of the start netlist left with their loads"
 
 # New flops become scan twins like every other flop; the start cells are
 # all twins already, so only new flops are swapped. The enable waits for the
@@ -264,6 +276,67 @@ foreach inst $new_cells {
 estimate_parasitics -placement
 report_stage eco_placed
 
+# Where the grade asks for it, electrical repair buffers the nets that the new
+# cells lengthen. The start cells and every net that the ECO did not touch are
+# kept from repair, so that it only adds buffers on touched nets; the buffers are
+# legalized with the start cells locked, and their nets are routed again.
+if {$eco_repair_design} {
+  set held {}
+  foreach inst $start_cells {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $touched && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+  }
+  repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend buffers $inst
+      lappend new_cells $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          touch [$iterm getNet]
+        }
+      }
+    }
+  }
+  set locked {}
+  foreach inst $start_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $buffers {
+    puts "eco: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {format %.2f [expr {$value / double($dbu)}]}] (electrical repair)"
+  }
+  puts "eco: electrical repair added [llength $buffers] cells"
+  estimate_parasitics -placement
+  report_stage eco_repaired
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -293,9 +366,7 @@ write_db $eco_dir/finish.odb
 write_def $final_dir/$design_top.def
 write_verilog $final_dir/$design_top.v
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $final_dir/$design_top.spef
-read_spef $final_dir/$design_top.spef
+read_routed_parasitics $final_dir/$design_top.spef
 report_stage eco
 report_clock_skew
 puts "eco: $start_count cells before, [llength [$block getInsts]] after"

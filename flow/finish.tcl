@@ -12,9 +12,7 @@ write_db $flow_build/finish.odb
 write_def $final_dir/$design_top.def
 write_verilog $final_dir/$design_top.v
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $final_dir/$design_top.spef
-read_spef $final_dir/$design_top.spef
+read_routed_parasitics $final_dir/$design_top.spef
 report_stage finish
 report_clock_skew
 report_clock_latency

@@ -52,6 +52,14 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+# Every grade takes the block's one outline; the size from utilization is only reported.
+if {[llength $core_outline] == 2} {
+  lassign $core_outline outline_width outline_height
+  set core_width [expr {round($outline_width / $site_width) * $site_width}]
+  set core_height [expr {round($outline_height / $row_height) * $row_height}]
+  puts [format "core outline %.2f x %.2f um, starting utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 
 set core_x [expr {ceil($core_to_die / $site_width) * $site_width}]
 set core_y [expr {ceil($core_to_die / $row_height) * $row_height}]

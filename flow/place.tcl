@@ -8,6 +8,24 @@ dict for {layer adjustment} $layer_adjustments {
 
 # every switching port gets its own buffer
 buffer_ports -inputs -outputs
+# where the grade keeps them, timing repair may not take them out again
+if {$keep_port_buffers} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "port buffers kept out of repair: $kept"
+}
 
 # electrical repair builds the scan_en tree too, but skips a net under case
 # analysis, so the functional constraint on scan_en is lifted around it

@@ -28,9 +28,7 @@ detailed_route -output_drc $flow_build/route_drc.rpt
 
 # Hold into the SRAM inputs reads worse on extracted wires than on the global
 # routes, so one round of repair runs on the extraction and is routed again.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $flow_build/route.spef
-read_spef $flow_build/route.spef
+read_routed_parasitics $flow_build/route.spef
 report_stage detailed_route
 
 # the fill holds every free site, so it leaves while the repair places its buffers
@@ -44,9 +42,7 @@ global_connect
 check_placement
 global_route -end_incremental
 detailed_route -output_drc $flow_build/route_drc.rpt
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $flow_build/route.spef
-read_spef $flow_build/route.spef
+read_routed_parasitics $flow_build/route.spef
 report_stage route
 
 write_db $flow_build/route.odb

@@ -31,6 +31,8 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dl*}
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.5
+# the core that 52% gave in release 1.0, which every speed grade keeps
+set core_outline {2469.12 1644.30}
 set core_to_die 10.0
 set site_name CoreSite
 set site_width 0.48
@@ -101,6 +103,16 @@ set setup_margin 0.8
 set electrical_margin 10
 set hold_margin 0.1
 
+# Closure settings that a speed grade may change in its own file, flow/grade_GRADE.tcl:
+# a flow-only limit on data transitions in ns (none: Liberty's alone), whether the
+# ports' own buffers are kept out of later repair, and the wire capacitance scale of
+# each corner on the routed block's extraction (none: the extraction as it is).
+set max_transition {}
+set keep_port_buffers 0
+set corner_cap_scale {}
+# whether the ECO stage buffers the nets that its new cells lengthen
+set eco_repair_design 0
+
 # scan
 set scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -130,3 +142,12 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # finish
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# the speed grade's own settings, sourced last
+if {![info exists ::env(FLOW_GRADE)]} {
+  error "FLOW_GRADE is not set: the flow needs the speed grade"
+}
+set grade_settings [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+if {[file exists $grade_settings]} {
+  source $grade_settings
+}

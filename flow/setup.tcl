@@ -36,6 +36,42 @@ if {[info exists ::env(INPUT_DB)]} {
 
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+
+# a grade's flow-only limit on data transitions, which electrical repair then keeps
+proc apply_flow_limits {} {
+  global max_transition
+  if {$max_transition ne ""} {
+    set_max_transition $max_transition [current_design]
+  }
+}
+apply_flow_limits
+
+# The routed block's parasitics from the kit's extraction rules. Where the grade
+# gives corner_cap_scale, each corner reads its own copy with the wire capacitance
+# scaled in the SPEF's unit, as sign-off scales it at its corners.
+proc read_routed_parasitics {spef} {
+  global platform_dir corner_cap_scale
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef
+  if {[dict size $corner_cap_scale] == 0} {
+    read_spef $spef
+    return
+  }
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "$spef has no capacitance unit of 1 PF to scale"
+  }
+  dict for {corner scale} $corner_cap_scale {
+    regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled
+    set handle [open $spef.$corner w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $spef.$corner
+    puts "parasitics $corner: wire capacitance times $scale"
+  }
+}
 set_dont_use $dont_use_cells
 
 # slow-corner margins for every timed step
