@@ -60,9 +60,14 @@ foreach inst [$block getInsts] {
     error "eco: $name changes from [dict get $kept $name] to [[$inst getMaster] getName]"
   }
 }
+# A cell that the update removes loses every load by the moves below; the ECO
+# stage removes a cell whose output is left unread, and then checks that each
+# cell listed here is gone from the routed block.
+set removed {}
 dict for {name master} $kept {
   if {[$block findInst $name] eq "NULL"} {
-    error "eco: $name ($master) is removed"
+    lappend removed $name
+    lappend edits [list eco_removed $name $master]
   }
 }
 
@@ -91,8 +96,14 @@ proc is_source {inst_name} {
   return [regexp {^(sg13g2_s?dfr|sg13g2_dll|RM_)} [dict get $kept $inst_name]]
 }
 
+# cells whose function the update changes where the layout did not keep them whole
+set changed [dict create]
+
 proc trusted {inst_name pin_name} {
-  global same_output
+  global same_output changed
+  if {[dict exists $changed $inst_name]} {
+    return 0
+  }
   return [expr {[is_source $inst_name] || [dict exists $same_output [plain $inst_name] $pin_name]}]
 }
 
@@ -118,16 +129,70 @@ proc routed_source {source} {
   return [list pin [dict get $copies $inst_name] $pin_name]
 }
 
+# A kept cell that takes a new input where the layout did not keep it whole
+# computes something new, while the layout's own logic for it stays for its other
+# readers. Such a cell and every cell after it are copied from the changed netlist,
+# up to the registers, macros and cells kept whole that read them, whose inputs
+# move to the copies.
+set forward_moves {}
+set forward_limit 100
+
+proc mark_changed {inst_name} {
+  global changed added whole forward_moves forward_limit
+  if {[dict exists $changed $inst_name]} {
+    return
+  }
+  if {[dict size $changed] >= $forward_limit} {
+    error "eco: more than $forward_limit cells after a changed input would be rebuilt"
+  }
+  dict set changed $inst_name 1
+  foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set load_name [[$load getInst] getName]
+      if {![$load isInputSignal] || $load_name in $added} {
+        continue
+      }
+      if {[is_source $load_name] || [dict exists $whole [plain $load_name]]} {
+        lappend forward_moves [list $load_name [[$load getMTerm] getName] $inst_name [[$iterm getMTerm] getName]]
+      } else {
+        mark_changed $load_name
+      }
+    }
+  }
+}
+
+proc new_input {pin source} {
+  global before
+  return [expr {![dict exists $before $pin] || [dict get $before $pin] ne $source}]
+}
+
+dict for {pin source} $after {
+  lassign $pin inst_name pin_name
+  if {$inst_name ni $added && [new_input $pin $source] && ![is_source $inst_name] \
+      && ![dict exists $whole [plain $inst_name]]} {
+    mark_changed $inst_name
+  }
+}
+
 # inputs of new cells, then inputs of kept cells that take another driver
+set moved {}
 dict for {pin source} $after {
   lassign $pin inst_name pin_name
   if {$inst_name in $added} {
     lappend edits [list eco_input $inst_name $pin_name {*}[routed_source $source]]
-  } elseif {![dict exists $before $pin] || [dict get $before $pin] ne $source} {
-    if {![is_source $inst_name] && ![dict exists $whole [plain $inst_name]]} {
-      error "eco: $inst_name takes a new input, but the layout changed it"
-    }
+  } elseif {[new_input $pin $source] && ![dict exists $changed $inst_name]} {
     lappend edits [list eco_move $inst_name $pin_name {*}[routed_source $source]]
+    lappend moved $pin
+  }
+}
+foreach move $forward_moves {
+  lassign $move inst_name pin_name from_name from_pin
+  if {[list $inst_name $pin_name] ni $moved} {
+    lappend edits [list eco_move $inst_name $pin_name {*}[routed_source [list pin $from_name $from_pin]]]
+    lappend moved [list $inst_name $pin_name]
   }
 }
 
@@ -137,4 +202,4 @@ foreach edit $edits {
   puts $out $edit
 }
 close $out
-puts "eco: [llength $added] cells added, [dict size $copies] rebuilt for the routed netlist"
+puts "eco: [llength $added] cells added, [llength $removed] removed, [dict size $changed] changed where the layout rebuilt them, [dict size $copies] rebuilt for the routed netlist"
