@@ -51,8 +51,9 @@ source-state:
 	@mkdir -p $(dir $(SOURCE_STATE))
 	python3 scripts/handoff_reports.py state --out $(SOURCE_STATE)
 
+# each grade builds in order within itself, since its stages share the synthesis inputs
 signoff-grade-%: source-state
-	$(MAKE) signoff-grade GRADE=$*
+	$(MAKE) -j1 signoff-grade GRADE=$*
 
 signoff-grade:
 	$(MAKE) finish eco $(GRADE_DESIGN) signoff/$(LEVEL).sources.toml
