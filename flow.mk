@@ -6,6 +6,11 @@ include tools/tools.mk
 # target has one rule.
 BASE_BUILD := $(GRADE_DIR)/flow
 ECO_BUILD := $(GRADE_DIR)/eco/flow
+# A folder in the environment comes from a make of another grade (make signoff
+# runs one make a grade), so it gives way to this grade's own.
+ifeq ($(origin FLOW_BUILD),environment)
+override FLOW_BUILD := $(BASE_BUILD)
+endif
 FLOW_BUILD ?= $(BASE_BUILD)
 FLOW_SDC ?= constraints/func.sdc
 DESIGN_TOP ?= kerry_ce

@@ -179,17 +179,20 @@ foreach inst [$block getInsts] {
     lappend start_cells $inst
   }
 }
-set locked {}
-foreach inst $start_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {start_cells} {
+  set locked {}
+  foreach inst $start_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells $start_cells
 
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -318,17 +321,7 @@ if {$eco_repair_design} {
       }
     }
   }
-  set locked {}
-  foreach inst $start_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_new_cells $start_cells
   foreach inst $buffers {
     puts "eco: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {format %.2f [expr {$value / double($dbu)}]}] (electrical repair)"
   }
