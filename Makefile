@@ -15,11 +15,15 @@ SIGNOFF_FLAGS ?=
 # bounds on the beats in flight, flow through placement, early constraints, equivalence
 ci: function eco-function latency_probe flow-ci early equivalence ci-grades
 
+# The other grades run the same RTL and testbench at their own period; CI leaves
+# their mutants, which count cycles alike, to the whole sign-off.
 ci-grades:
-	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) &&) true
+	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) FUNCTION_CHECKS=lock,design,bench,coverage &&) true
+
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function: $(GRADE_DESIGN)
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(LEVEL) -j $(SIGNOFF_CORES)
 
 early: $(FLOW_BUILD)/place.odb $(GRADE_DESIGN)
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early_$(LEVEL) -j $(SIGNOFF_CORES)

@@ -253,7 +253,7 @@ picture: $(FLOW_BUILD)/place.png $(FINAL_DIR)/$(DESIGN_TOP).png
 
 # the README's picture, scaled down to a small palette image
 readme-picture: $(FINAL_DIR)/$(DESIGN_TOP).png
-	convert $< -resize 800x -colors 256 PNG8:doc/images/kerry_ce_layout.png
+	convert $< -resize 800x -colors 256 PNG8:doc/images/$(LEVEL)_layout.png
 
 # unconstrained endpoints, macro legality and supply connections after global placement
 check_placed: $(FLOW_BUILD)/global_place.odb

@@ -22,4 +22,4 @@ $(ECO_SOURCES): $(GRADE_DIR)/eco/src.inputs
 eco-src: $(ECO_SOURCES)
 
 eco-function: $(ECO_SOURCES)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL)_eco -j $(SIGNOFF_CORES)
+	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(LEVEL)_eco -j $(SIGNOFF_CORES)
