@@ -9,7 +9,9 @@ and clock tree, except for the one flop that the ECO adds to a leaf of the
 core clock tree and to scan chain 0. Ports, registers and resets are specified
 in the Kerry-CE Interface. The figures in these notes come from run R13, which
 built both revisions from commit fd45066 with ``make signoff``, unless a
-table names another run.
+table names another run; run R20 of release 1.1 rebuilt both revisions to the
+same DEF files. The block also comes in a 125 MHz grade, whose figures that
+differ are in the section 125 MHz grade.
 
 Views
 =====
@@ -797,3 +799,183 @@ under that cell name. Software can tell the revisions apart by writing
 CONTROL with bit 4 set, and ENABLE and SCHEME1_ONLY at their current values,
 while the block is idle, and reading it back. Bit 4 then reads 1 only in the
 ECO revision.
+
+125 MHz grade
+=============
+
+The 125 MHz grade (release 1.1) is the same block at a ``core_clk`` period of
+8.0 ns at the slow corner: the same RTL, SRAM macros, outline, pin edges,
+power grid, layers and testbench, in both revisions. Its levels are
+``kerry_ce_125`` and ``kerry_ce_125_eco`` (``make ... GRADE=125``). Its
+layouts are its own: the flow holds data transitions to 0.8 ns, keeps the
+ports' buffers, and repairs the routed block on sign-off's corner
+capacitance (Kerry-CE Release Notes, Release 1.1), so the cells, pin
+positions and the clock tree differ from the 115 MHz layouts while the
+outline, the pin edges and the grid do not. The figures below come from run
+R20 (commit d48a229); every figure that these notes give without a grade is
+the 115 MHz grade's and holds for the 125 MHz grade too unless this section
+gives another.
+
+Views
+-----
+
+``make handoff GRADE=125`` and ``make eco-handoff GRADE=125`` write the sets
+into ``build/grade_125/flow/handoff/kerry_ce_125_base`` and
+``build/grade_125/eco/flow/handoff/kerry_ce_125_eco``, with the files named
+after those folders. The Liberty views time ``core_clk`` at 8.0 ns; a chip
+takes the views of the grade it holds, since the two grades' cell names are
+the same (``kerry_ce``).
+
+Clocks
+------
+
+.. list-table:: Clock trees of the 125 MHz grade, base layout of run R20
+   :header-rows: 1
+   :widths: 14 10 16 14 14 18 14
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ns)
+     - Mean (ns)
+     - Insertion, latest (ns)
+     - Skew (ns)
+   * - core_clk
+     - slow
+     - 8,024
+     - 1.995
+     - 2.250
+     - 2.451
+     - 0.457
+   * - core_clk
+     - fast
+     - 8,024
+     - 0.905
+     - 1.021
+     - 1.173
+     - 0.268
+   * - reg_clk
+     - slow
+     - 75
+     - 0.418
+     - 0.419
+     - 0.421
+     - 0.003
+   * - reg_clk
+     - fast
+     - 75
+     - 0.184
+     - 0.185
+     - 0.186
+     - 0.003
+
+The ``core_clk`` insertion delay is 0.07 ns longer at the slow corner and
+0.09 ns longer at the fast corner than at 115 MHz, so a chip that carries
+both grades balances its DMA buffer's and formatter's trees to each grade's
+own Liberty views. The 125 MHz ECO layout gives 2.452 ns and 1.174 ns of
+insertion, with 8,025 ``core_clk`` sinks and the same skew.
+
+Port budgets
+------------
+
+The budgets in nanoseconds are those of the 115 MHz grade (the locked limits
+of both grades agree), so each takes a larger share of the shorter period.
+The chip's side of each path keeps the rest of the period less the setup,
+uncertainty and skew on its side.
+
+.. list-table:: Functional port budgets against the period
+   :header-rows: 1
+   :widths: 34 12 14 20 20
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+     - Share at 8.695 ns
+     - Share at 8.0 ns
+   * - ``s_axis_*`` (and ``scan_in[6:0]``, ``scan_out[6:0]``)
+     - core_clk
+     - 3.5
+     - 40.3%
+     - 43.8%
+   * - ``m_axis_*``
+     - core_clk
+     - 4.3
+     - 49.5%
+     - 53.8%
+   * - register port (and ``scan_in[7]``, ``scan_out[7]``)
+     - reg_clk
+     - 9.0 (3.5 for scan)
+     - unchanged, 20.0 ns period
+     - unchanged, 20.0 ns period
+   * - ``core_rst_n``, ``reg_rst_n``
+     - none
+     - maximum delay of one core period
+     - 8.695 ns
+     - 8.0 ns
+
+The register port crossing's bounds follow the core period as well: 8.0 ns
+from the held request fields and read data to their capture flops. Scan
+shift keeps its 40 ns period and 10 ns budgets. Sign-off timed both modes of
+run R20 at three corners with a worst setup slack of +0.365 ns (ECO revision +0.166 ns) and a worst
+hold slack of +0.110 ns (both revisions).
+
+Power
+-----
+
+The 125 MHz grade's power on the mixed workload at the typical corner, with
+``core_clk`` at 8.0 ns, is 117.6 mW in the base revision and 117.7 mW in the
+ECO revision (run R20), 11% above the 106.2 mW of the 115 MHz grade: the
+clock is 8.7% faster and the layout holds more repair buffers.
+
+.. list-table:: Power by group, base revision, run R20
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - 115 MHz (mW)
+     - 125 MHz (mW)
+   * - total
+     - 106.2
+     - 117.6
+   * - SRAM macros
+     - 36.7
+     - 39.8
+   * - sequential cells
+     - 31.3
+     - 33.5
+   * - combinational cells
+     - 19.2
+     - 23.2
+   * - clock tree
+     - 19.0
+     - 21.1
+
+.. list-table:: Static IR drop of the 125 MHz grade, run R20, both revisions
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Rail
+     - Worst drop (mV)
+     - Worst drop (%)
+     - Limit (%)
+   * - VSS
+     - 1.39
+     - 0.116
+     - 3
+   * - VDD
+     - 0.797
+     - 0.066
+     - 3
+
+The drop is fed as at 115 MHz (same grid, feed points and chip straps). The
+worst VSS point is a leaf buffer of the head's gated clock, where at 115 MHz
+it was a cluster of hash flops at a similar place; both figures are local
+and far below the limit.
+
+Throughput
+----------
+
+At 125 MHz, 3.203 bytes per cycle on the mixed workload (run R20, the same
+figure as at 115 MHz, since the testbench counts cycles) are 400 MB/s, and
+the required 3.0 bytes per cycle are 375 MB/s. The latency in cycles is that
+of the 115 MHz grade; in time it is 8% shorter.

@@ -142,7 +142,7 @@ driven by ``sg13g2_buf_4`` and loaded with 10 fF, or 20 fF on ``m_axis_*``.
      -
      -
      - south
-     - 115 MHz core clock
+     - core clock, 115 MHz (125 MHz in the 125 MHz grade)
    * - ``core_rst_n``
      - in
      - 1

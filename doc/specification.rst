@@ -9,7 +9,8 @@ Kerry-CE (``kerry_ce``) is the SLDC compression encoder of the LTO drive
 controller. It takes record data from the host DMA buffer on a 32-bit
 AXI4-Stream, finds matches in a 1 KB history with four byte lanes, and sends an
 ECMA-321 SLDC stream to the formatter on a 64-bit AXI4-Stream. It is one flat
-block in IHP SG13G2, clocked at 115 MHz (``core_clk``, 8.695 ns), with 16 SRAM
+block in IHP SG13G2, clocked at 115 MHz (``core_clk``, 8.695 ns), or at
+125 MHz (8.0 ns) in the 125 MHz speed grade of the same RTL, with 16 SRAM
 macros and about 73,000 standard cells. A register port on a separate clock
 (``reg_clk``, 50 MHz) holds the mode, the fallback thresholds and the counters.
 The ports, the registers and the reset behaviour are specified in the Kerry-CE
@@ -946,7 +947,8 @@ WINDOW is 0, where their values are not used.
 Clocks, resets, scan and clock gating
 =====================================
 
-``core_clk`` (8.695 ns) clocks everything except the reg_clk side of the
+``core_clk`` (8.695 ns, or 8.0 ns in the 125 MHz grade, whose constraints take
+the period from the level) clocks everything except the reg_clk side of the
 register port, which runs on ``reg_clk`` (20 ns). The two clocks are
 asynchronous. Both run at 40 ns in scan shift, and the modes are functional
 (``func``) and scan shift (``shift``). The only crossings are the request,

@@ -16,6 +16,40 @@ kerry_ce,setup_slack_ns,0.263729
 kerry_ce,synth_cells,72760
 kerry_ce,timed_endpoints,41500
 kerry_ce,wire_length_um,6.62607e+06
+kerry_ce_125,bench_bytes_per_cycle,3.203
+kerry_ce_125,bench_cycles,15839
+kerry_ce_125,bench_latency_cycles,16
+kerry_ce_125,bench_packer_latency_cycles,12
+kerry_ce_125,cell_area_um2,1.40178e+06
+kerry_ce_125,core_area_um2,4.05997e+06
+kerry_ce_125,die_area_um2,4.14958e+06
+kerry_ce_125,excepted_endpoints,7804
+kerry_ce_125,exceptions,18
+kerry_ce_125,hold_slack_ns,0.109704
+kerry_ce_125,max_delays_ns,8
+kerry_ce_125,period_ns,8
+kerry_ce_125,power_mw,117.649
+kerry_ce_125,setup_slack_ns,0.364714
+kerry_ce_125,synth_cells,72831
+kerry_ce_125,timed_endpoints,41498
+kerry_ce_125,wire_length_um,6.78356e+06
+kerry_ce_125_eco,bench_bytes_per_cycle,3.203
+kerry_ce_125_eco,bench_cycles,15839
+kerry_ce_125_eco,bench_latency_cycles,16
+kerry_ce_125_eco,bench_packer_latency_cycles,12
+kerry_ce_125_eco,cell_area_um2,1.40201e+06
+kerry_ce_125_eco,core_area_um2,4.05997e+06
+kerry_ce_125_eco,die_area_um2,4.14958e+06
+kerry_ce_125_eco,excepted_endpoints,7806
+kerry_ce_125_eco,exceptions,18
+kerry_ce_125_eco,hold_slack_ns,0.109505
+kerry_ce_125_eco,max_delays_ns,8
+kerry_ce_125_eco,period_ns,8
+kerry_ce_125_eco,power_mw,117.672
+kerry_ce_125_eco,setup_slack_ns,0.166108
+kerry_ce_125_eco,synth_cells,72846
+kerry_ce_125_eco,timed_endpoints,41504
+kerry_ce_125_eco,wire_length_um,6.79191e+06
 kerry_ce_eco,bench_bytes_per_cycle,3.203
 kerry_ce_eco,bench_cycles,15825
 kerry_ce_eco,bench_latency_cycles,16
