@@ -2,6 +2,158 @@
 Kerry-CE Release Notes
 ======================
 
+Release 1.1
+===========
+
+Release 1.1 adds a 125 MHz speed grade of both revisions: the levels
+``kerry_ce_125`` (base revision) and ``kerry_ce_125_eco`` (ECO revision),
+with ``core_clk`` at 8.0 ns at the slow corner and the RTL, SRAM macros,
+outline, pin edges, layers, testbench and targets of release 1.0. The 115 MHz
+levels ``kerry_ce`` and ``kerry_ce_eco`` keep their release 1.0 layouts (the
+same DEF files, MD5 4ae57577 and 390ff122). ``make -j2 signoff`` built all
+four levels from a clean clone of commit d48a229 and judged them (run R20).
+No level is signed off: the sign-off command ended SIGNOFF OPEN for all four,
+with every check passed and the locked latency goal missed, as in release
+1.0. The release is tagged ``v1.1`` where the repository keeps tags.
+
+Changes
+-------
+
+.. list-table:: Changes in release 1.1
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Item
+     - Change
+     - Record
+   * - period from the level
+     - Each mode keeps one SDC. Both read the core period from
+       ``CORE_PERIOD_NS``, which every level's configuration sets in its
+       modes and make hands to the flow, synthesis and the own checks; an SDC
+       read without it stops. The reset and register port crossing bounds
+       follow the core period (8.0 ns at 125 MHz). The four configurations
+       share the macros, scan ports and crossings in one included file.
+     - commit ea29fa8
+   * - grades in make
+     - ``GRADE=115`` (the default) or ``GRADE=125`` selects a grade's pair of
+       levels, build folders (``build/`` and ``build/grade_125/``), design
+       description and flow settings. ``make signoff`` runs every grade in
+       ``SIGNOFF_GRADES``; ``make -j2 signoff`` runs the two side by side.
+       ``make ci`` runs the other grade's testbench and coverage on both
+       revisions too. A make of one grade no longer takes another grade's
+       build folder from the environment.
+     - commits ea29fa8, 3fb0b69, d48a229
+   * - one outline for every grade
+     - The floorplan keeps the release 1.0 core (2469.12 x 1644.30 um)
+       instead of sizing it from each synthesis, which would have made the
+       125 MHz core 1.44 um narrower.
+     - run R18
+   * - 125 MHz closure
+     - The 1.0 flow at 8.0 ns missed setup by 0.170 ns at sign-off on three
+       endpoints, all in the head write queue, where weak gates drove 100 to
+       150 fF across the street with 1.4 to 1.8 ns transitions, and the
+       flow read 0.45 ns more slack than sign-off; timing repair also took
+       out the core reset's port buffer (run R17). The 125 MHz grade's flow
+       settings (flow/grade_125.tcl) hold data transitions to 0.8 ns, keep
+       the ports' buffers from repair and time the repair after routing on
+       sign-off's corner capacitance (1.12 slow, 0.88 fast). Sign-off then
+       read +0.365 ns (run R18). The 115 MHz grade keeps the 1.0 settings, so
+       that its layouts stay as signed off.
+     - runs R17, R18
+   * - ECO at 125 MHz
+     - On the 125 MHz netlist the ECO's netlist update removes two cells and
+       changes a gate that timing repair had rebuilt. The ECO's edits now
+       remove the cells that its moves leave unread, and copy a changed gate
+       and the gates after it from the changed netlist up to the registers
+       and kept cells that read them. The new cells lengthened a net of the
+       input stream's logic to 2.1 ns of transition (-0.623 ns); the
+       125 MHz grade's ECO stage buffers the nets it touches, with every
+       start cell and other net kept as it is (8 buffers, +0.166 ns). The
+       five removed start cells are listed as frozen exceptions.
+     - runs R18, R19
+   * - RTL
+     - No change: every 125 MHz target was met by placement, flow and ECO
+       fixes, so no RTL change and no design review of one were needed.
+     -
+
+Results
+-------
+
+Run R20 rebuilt the 115 MHz levels to the DEF files of release 1.0 and gave
+every figure of runs R13 and R16 (setup +0.264 ns, ECO +0.263 ns; hold
++0.124 ns; 0.144% IR drop; 106.2 mW). The 125 MHz levels, at 8.0 ns:
+
+.. list-table:: 125 MHz grade, run R20
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - kerry_ce_125
+     - kerry_ce_125_eco
+   * - setup slack, slow corner, 5% OCV, 0.26 ns uncertainty
+     - +0.365 ns
+     - +0.166 ns
+   * - hold slack, every mode and corner
+     - +0.110 ns
+     - +0.110 ns
+   * - core_clk insertion delay, slow / fast (clock check)
+     - 2.451 / 1.173 ns
+     - 2.452 / 1.174 ns
+   * - core_clk skew, slow / fast
+     - 0.457 / 0.268 ns
+     - 0.457 / 0.268 ns
+   * - static IR drop, worst rail
+     - 0.116% (VSS, 1.39 mV)
+     - 0.116% (VSS, 1.39 mV)
+   * - power, mixed workload, typical corner, 8.0 ns
+     - 117.6 mW
+     - 117.7 mW
+   * - throughput
+     - 3.203 bytes per cycle (400 MB/s)
+     - 3.203 bytes per cycle
+   * - DRC (main rules), LVS, antennas
+     - 0 markers, 12 of 12, 0 nets
+     - 0 markers, 12 of 12, 0 nets
+   * - DRC with the extra rules (run R21)
+     - 0 markers, 862 rules (R21)
+     - 0 markers, 862 rules (R21)
+   * - ECO disturbance
+     -
+     - 0 moved, 5 removed (listed), 24 added, 61 nets rerouted, frozen 7 of 7
+   * - cells, synthesized (logic)
+     - 72,831 (69,915)
+     - 72,846 (69,941)
+
+Both 125 MHz revisions passed the testbench at 8.0 ns (12 of 12 runs),
+coverage (98% lines, 96.6% branches), mutants (29 of 30, 19 of 20), the
+netlist runs (24 of 24), equivalence, crossings, and the own checks: scan
+shift through all eight chains, the four-state run, the floorplan and scan
+targets and the clock check. Both hand-off sets were written; their
+manifests name commit d48a229, a clean tree at the start, and
+runs/signoff.csv as changed by the run (the 125 MHz rows that ``--record``
+added). Records: runs/r17_r19_grade_125.rst, runs/r20_release.rst and
+runs/r21_extra_rules_125.rst.
+
+Open items
+----------
+
+The open items of release 1.0.1 stand, in both grades: the latency goal (21
+cycles at record ends against 13, DR-24), mutant survivors 4 and 113, metal
+density, which the chip top checks, the scrub bubble request of DR-30, and
+the extra DRC rules outside ``make signoff``. New in release 1.1:
+
+- The 115 MHz grade keeps the release 1.0 flow settings; the 125 MHz grade's
+  closure settings would have to be signed off at 115 MHz before that grade
+  takes them.
+- The 125 MHz ECO revision's frozen exceptions name the five cells that the
+  ECO removes by the layout's own names; a base layout rebuilt with other
+  names needs the list renewed, and the frozen check fails until it is.
+- The locked limits of both grades plan 60,000 cells, twice the
+  requirements' first estimate of 30,000, where the corrected estimate is
+  about 73,000 synthesized cells; the size check passes (69,915 logic cells
+  at 125 MHz against its bar of 90,000), so no pending row is needed.
+
+
 Release 1.0.1
 =============
 

@@ -6,7 +6,7 @@ Every layout run that decided something is listed here, failed ones too. Slack
 figures from the flow are the router's own estimates at the slow corner with
 5% derate and 0.26 ns of setup uncertainty; sign-off figures come from the
 sign-off command on extracted parasitics. Cell counts are those of synthesis,
-buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one).
+buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one, and so do R17 to R19).
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -194,6 +194,51 @@ layout, has a record of its own.
      - 0
      - 0 (extra rules in R14)
      - same DEF files as R13
+   * - R17
+     - 125 MHz grade: the 1.0 flow at 8.0 ns, base revision, sign-off timing group
+     - GDS, sign-off timing
+     - +0.281 (sign-off -0.170, 3 endpoints)
+     - 0 (sign-off -0.238)
+     - +0.121 (sign-off +0.115)
+     - 0
+     - not run
+     - 72,847 cells, core 2467.7 x 1644.3 um; core reset port buffer removed
+   * - R18
+     - 125 MHz grade: transitions held to 0.8 ns, port buffers kept, routed repair on corner capacitance, 1.0 outline; first 125 MHz ECO
+     - GDS, sign-off timing (base); ECO timing and frozen
+     - +0.456 (sign-off +0.365; ECO -0.623)
+     - 0 (ECO sign-off -28.36)
+     - +0.129 (sign-off +0.110)
+     - 0
+     - not run
+     - base DEF MD5 1d660623; ECO: 5 removed cells fail the frozen check
+   * - R19
+     - 125 MHz ECO with its touched nets buffered
+     - GDS, ECO sign-off timing and frozen
+     - sign-off +0.166
+     - 0
+     - sign-off +0.110
+     - 0
+     - not run
+     - 8 buffers, 39 nets routed again, ECO DEF MD5 564dd010
+   * - R20
+     - ``make -j2 signoff`` of all four levels from a clean clone of commit d48a229, release 1.1
+     - GDS, SIGNOFF OPEN for all four (latency goal), own checks passed; the 125 MHz sign-off was run again after a kill for want of memory
+     - sign-off +0.264, ECO +0.263 (115 MHz); +0.365, ECO +0.166 (125 MHz)
+     - 0
+     - sign-off +0.124 (115 MHz), +0.110 (125 MHz)
+     - 0
+     - 0 (extra rules: R14 at 115 MHz, R21 at 125 MHz)
+     - DEF files of R13 (115 MHz) and R18, R19 (125 MHz)
+   * - R21
+     - the kit's extra DRC rules on both 125 MHz layouts (``make drc-extra GRADE=125``)
+     - GDS, DRC with the extra rules
+     - as R20
+     - 
+     - 
+     - 0
+     - 0 in 862 rules, both 125 MHz layouts
+     - same DEF files as R20
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
