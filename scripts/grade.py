@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Speed-grade helpers: the core period of a level, and a level's design description.
+"""Speed-grade functions: the core period of a level, and a level's design description.
 
   grade.py period CONFIG            print CORE_PERIOD_NS, which every [[mode]] of the
                                     sign-off configuration CONFIG must give alike
