@@ -31,8 +31,8 @@ four, and so did every own check. The 115 MHz layouts are those of release
 125 MHz grade's sign-off in R20 was killed for want of memory while extra-rule
 DRC runs shared the machine, and ran again in the same clone with its layouts
 as built (runs/r20_release.rst). Commits after d48a229 change make's CI
-target and the README picture's name, which no layout reads, and documents
-and records.
+target, the README picture's name and a docstring of the grade script, which
+no layout reads, and documents and records.
 
 | level | sign-off configuration | state |
 |---|---|---|
@@ -166,7 +166,7 @@ an empty HOME and `SIGNOFF_CORES=4`, `.ci/run` passed in 21 minutes 21
 seconds on this machine while the two extra-rule DRC runs of run R21 shared
 it (22 minutes 42 seconds on commit c0d9907 beside run R20; 13 minutes 22
 seconds for release 1.0.1's checks, without the 125 MHz testbench, on an
-idle machine). Commits after 6954440 change documents and records only.
+idle machine). Commits after 6954440 change documents, records and a docstring only.
 
     make signoff
 
