@@ -161,12 +161,12 @@ its bounds on the beats in flight, synthesis and the layout through legal
 placement with the floorplan and scan check and the check for unconstrained
 endpoints, illegal macros and unconnected supplies, the sign-off command's
 early constraint check on the placed DEF, and the equivalence proof of the
-placed netlist against the RTL. From a clean clone of commit 6954440, with
-an empty HOME and `SIGNOFF_CORES=4`, `.ci/run` passed in 21 minutes 21
-seconds on this machine while the two extra-rule DRC runs of run R21 shared
-it (22 minutes 42 seconds on commit c0d9907 beside run R20; 13 minutes 22
-seconds for release 1.0.1's checks, without the 125 MHz testbench, on an
-idle machine). Commits after 6954440 change documents, records and a docstring only.
+placed netlist against the RTL. From a clean clone of commit 63d24a9, with
+an empty HOME and nothing else running, `.ci/run` passed in 16 minutes 50
+seconds on this machine (21 minutes 21 seconds on commit 6954440 with
+`SIGNOFF_CORES=4` beside the DRC runs of run R21; 13 minutes 22 seconds for
+release 1.0.1's checks, without the 125 MHz testbench). Commits after
+63d24a9 change this README only.
 
     make signoff
 
