@@ -87,3 +87,16 @@ On the release layouts of run R13 every own check passed on both revisions:
 floorplan 0 misses, clock 2.382 ns and 0.422 ns slow and 1.082 ns and 0.192
 ns fast on corner parasitics (ECO 1.083 ns fast), scan shift through all eight
 chains without a mismatch, FOUR-STATE PASS, and equivalence with the RTL.
+
+Release 1.1 adds the level's core period to three inputs, each seen to fail
+once on a bad input: ``scripts/grade.py period`` stopped on a 125 MHz
+configuration whose modes set no ``CORE_PERIOD_NS`` and on one whose two
+modes gave 7.5 and 8.0 ns; ``scripts/grade.py design`` stopped on a design
+description whose core clock line had another spacing ("0 core clock
+entries of the expected form, not 1"); and the four-state run of the 125 MHz
+netlist without ``-G CORE_PERIOD_NS`` ended at once with the simulator's
+error that the core clock's ``always`` block can never wait, exit 1 and no
+FOUR-STATE PASS. The bench's own stop on a missing period, which that error
+always came first, was taken out, since it could not fire. The SDCs read ``$::env(CORE_PERIOD_NS)`` with no default, so a tool
+that reads them without it stops with Tcl's missing-variable error. On the
+run R20 layouts every own check passed on all four levels (runs/r20_release.rst).

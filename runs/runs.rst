@@ -221,6 +221,15 @@ layout, has a record of its own.
      - 0
      - not run
      - 8 buffers, 39 nets routed again, ECO DEF MD5 564dd010
+   * - R20 stopped (twice)
+     - ``make -j2 signoff`` of commits 8bd54c0 and 3fb0b69: parallel stages of one grade raced on the synthesis inputs; then both grades built in build/flow, since the 125 MHz make took the 115 MHz folder from the environment
+     - synthesis, then ECO edits (mixed netlists)
+     - not judged
+     - 
+     - 
+     - 
+     - 
+     - make fixed in commits 3fb0b69 and d48a229
    * - R20
      - ``make -j2 signoff`` of all four levels from a clean clone of commit d48a229, release 1.1
      - GDS, SIGNOFF OPEN for all four (latency goal), own checks passed; the 125 MHz sign-off was run again after a kill for want of memory
