@@ -166,7 +166,10 @@ an empty HOME and nothing else running, `.ci/run` passed in 16 minutes 50
 seconds on this machine (21 minutes 21 seconds on commit 6954440 with
 `SIGNOFF_CORES=4` beside the DRC runs of run R21; 13 minutes 22 seconds for
 release 1.0.1's checks, without the 125 MHz testbench). Commits after
-63d24a9 change this README only.
+63d24a9 change this README, the run records, and the four-state bench, whose
+stop on a missing period could not fire and was taken out (the bench runs
+as before with a period given: FOUR-STATE PASS on the 125 MHz layout); `make
+ci` does not run that bench.
 
     make signoff
 
