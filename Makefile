@@ -86,4 +86,5 @@ drc-extra-base: finish $(GRADE_DESIGN)
 drc-extra-eco: eco
 	$(call drc_extra,$(ECO_CONFIG),$(LEVEL)_eco)
 
+include tools/latency_probe.mk
 include tests/latency_probe.mk

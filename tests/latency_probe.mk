@@ -12,12 +12,10 @@ PROBE_SOURCES = $(shell python3 -c 'import json,sys; d = json.load(open(sys.argv
 
 .PHONY: latency_probe
 
-$(PROBE_DIR)/obj/Vkerry_ce_tb: $(PROBE_DESIGN) $(PROBE_SOURCES) $(PROBE_MODELS) $(PROBE)
+# the simulator's command and build folder come from tools/latency_probe.mk
+$(PROBE_BUILD)/Vkerry_ce_tb: $(PROBE_DESIGN) $(PROBE_SOURCES) $(PROBE_MODELS) $(PROBE) tools/latency_probe.mk
 	@mkdir -p $(PROBE_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -j 4 -Imodel -Itb \
-	  --Mdir $(PROBE_DIR)/obj --top-module kerry_ce_tb -o Vkerry_ce_tb \
-	  $(PROBE_MODELS) $(PROBE_SOURCES) $(PROBE) > $(PROBE_DIR)/build.log 2>&1
+	$(BUILD_PROBE) $(PROBE_MODELS) $(PROBE_SOURCES) $(PROBE) > $(PROBE_DIR)/build.log 2>&1
 
-latency_probe: $(PROBE_DIR)/obj/Vkerry_ce_tb
+latency_probe: $(PROBE_BUILD)/Vkerry_ce_tb
 	python3 tests/latency_probe.py $< --design $(PROBE_DESIGN) --out $(PROBE_DIR) --jobs 4 $(PROBE_FLAGS)
