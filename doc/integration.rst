@@ -816,6 +816,12 @@ R20 (commit d48a229); every figure that these notes give without a grade is
 the 115 MHz grade's and holds for the 125 MHz grade too unless this section
 gives another.
 
+.. figure:: images/kerry_ce_125_layout.png
+   :alt: Routed base layout of kerry_ce_125
+
+   Routed base layout of ``kerry_ce_125`` (run R18, the DEF file that run R20
+   rebuilt), with the outline, macros and pin edges of the 115 MHz grade.
+
 Views
 -----
 
@@ -979,3 +985,151 @@ At 125 MHz, 3.203 bytes per cycle on the mixed workload (run R20, the same
 figure as at 115 MHz, since the testbench counts cycles) are 400 MB/s, and
 the required 3.0 bytes per cycle are 375 MB/s. The latency in cycles is that
 of the 115 MHz grade; in time it is 8% shorter.
+
+Building
+========
+
+The block is built and checked with make. Every target works on the pair of
+levels of one speed grade, which ``GRADE`` selects.
+
+.. list-table:: Grades
+   :header-rows: 1
+   :widths: 12 24 32 32
+
+   * - ``GRADE``
+     - Levels
+     - Sign-off configurations
+     - Build folders
+   * - 115 (default)
+     - ``kerry_ce``, ``kerry_ce_eco``
+     - ``signoff/kerry_ce.toml``, ``signoff/kerry_ce_eco.toml``
+     - ``build/flow``, ``build/eco/flow``
+   * - 125
+     - ``kerry_ce_125``, ``kerry_ce_125_eco``
+     - ``signoff/kerry_ce_125.toml``, ``signoff/kerry_ce_125_eco.toml``
+     - ``build/grade_125/flow``, ``build/grade_125/eco/flow``
+
+The grade selects the sign-off configurations, whose modes give the core
+period to both SDCs (``CORE_PERIOD_NS``), the design description and the
+flow's grade settings. The 125 MHz design description is written to
+``build/grade_125/design.json`` with the core clock at 8.0 ns, and the
+125 MHz settings are in ``flow/grade_125.tcl``.
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Work
+   * - ``make ci``
+     - the landing check below
+   * - ``make signoff``
+     - rebuilds both revisions of every grade in ``SIGNOFF_GRADES`` (both
+       grades by default) from a clean checkout to GDS, runs the whole
+       sign-off command on each level, runs the own checks on each layout and
+       writes the hand-off sets
+   * - ``make drc-extra``
+     - the kit's extra DRC rules on both layouts of a grade, which the
+       sign-off configurations leave out
+   * - ``make eco``
+     - the ECO revision alone, from the base layout
+   * - ``make handoff``, ``make eco-handoff``
+     - the hand-off sets of the base and ECO revisions (section Views)
+   * - ``make latency_probe``
+     - the latency of every symbol and the beats in flight
+   * - ``make unit_cells``
+     - the count of cells per unit
+   * - ``make picture``
+     - pictures of the placement and of the routed block
+
+The own checks of ``make signoff`` are the floorplan and scan targets, the
+clock insertion delay and skew, scan shift through every chain, a four-state
+simulation of the final netlist and equivalence with the RTL. The hand-off
+manifests name the commit that was checked out when the run began, and say
+whether the tree differed from it then or was changed by the run.
+``make -j2 signoff`` runs the two grades side by side, ``SIGNOFF_CORES`` sets
+the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
+``runs/signoff.csv``.
+
+``make ci`` is the test command that CI runs at every landing. It runs:
+
+- the sign-off command's function checks (lock, design, bench, coverage,
+  mutants) on both 115 MHz revisions, and the testbench and coverage on both
+  125 MHz revisions,
+- the latency probe over every testbench run, with its bounds on the beats in
+  flight,
+- synthesis and the layout through legal placement, with the floorplan and
+  scan check and the check for unconstrained endpoints, illegal macros and
+  unconnected supplies,
+- the sign-off command's early constraint check on the placed DEF,
+- the equivalence proof of the placed netlist against the RTL.
+
+.. list-table:: Run times on the build machine
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Command
+     - Time
+     - Run
+   * - ``.ci/run`` from a clean clone of commit 63d24a9, empty HOME, nothing
+       else running
+     - 16 min 50 s
+     -
+   * - ``.ci/run`` on commit 6954440 with ``SIGNOFF_CORES=4``, beside the DRC
+       runs of run R21
+     - 21 min 21 s
+     -
+   * - the landing check of release 1.0.1, without the 125 MHz testbench
+     - 13 min 22 s
+     -
+   * - ``make -j2 signoff SIGNOFF_CORES=7``, 115 MHz grade
+     - 1 h 10 min
+     - R20
+   * - ``make signoff SIGNOFF_GRADES=125``, layouts already built
+     - 1 h 6 min
+     - R20, second part
+   * - ``make drc-extra``, both 115 MHz layouts on ten cores
+     - 40 min
+     - R14
+   * - ``make drc-extra``, both 125 MHz layouts on ten cores
+     - 45 min
+     - R21
+
+.. list-table:: Folders
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the SystemVerilog RTL, one module per file
+   * - ``model/``
+     - the reference model, the mixed workload and the model's own checks
+   * - ``tb/``
+     - the self-checking testbench and its SLDC decoder
+   * - ``tests/``
+     - the scan shift and four-state testbenches of the final netlist, and
+       the latency probe
+   * - ``constraints/``
+     - the constraints of the ``func`` and ``shift`` modes, one file per mode
+       for every grade
+   * - ``flow/``
+     - the layout flow by stage, with the 125 MHz grade's own settings
+   * - ``tools/``
+     - everything that names the tools: make includes, the synthesis script,
+       hooks
+   * - ``scripts/``
+     - the project's own checks and generators
+   * - ``eco/``
+     - the ECO revision's patch of the RTL, model and testbench, and its make
+       include
+   * - ``signoff/``
+     - the sign-off configurations of the four levels and the part they
+       share, the locked limits of both grades, the IR-drop feed points and
+       the pending rows
+   * - ``doc/``
+     - specification, interface, design review, integration notes, ECO
+       revision and release notes
+   * - ``runs/``
+     - the run table, a record of each run that decided something, and
+       report excerpts

@@ -7,14 +7,23 @@ Release 1.1
 
 Release 1.1 adds a 125 MHz speed grade of both revisions: the levels
 ``kerry_ce_125`` (base revision) and ``kerry_ce_125_eco`` (ECO revision),
-with ``core_clk`` at 8.0 ns at the slow corner and the RTL, SRAM macros,
-outline, pin edges, layers, testbench and targets of release 1.0. The 115 MHz
-levels ``kerry_ce`` and ``kerry_ce_eco`` keep their release 1.0 layouts (the
-same DEF files, MD5 4ae57577 and 390ff122). ``make -j2 signoff`` built all
-four levels from a clean clone of commit d48a229 and judged them (run R20).
+with ``core_clk`` at 8.0 ns at the slow corner on the locked 125 MHz limits,
+and the RTL, SRAM macros, outline, pin edges, layers, testbench and targets of
+release 1.0. The 115 MHz levels ``kerry_ce`` and ``kerry_ce_eco`` keep their
+release 1.0 layouts (the same DEF files, MD5 4ae57577 and 390ff122).
+``make -j2 signoff`` built all four levels from a clean clone of commit
+d48a229 and judged them (run R20).
 No level is signed off: the sign-off command ended SIGNOFF OPEN for all four,
 with every check passed and the locked latency goal missed, as in release
-1.0. The release is tagged ``v1.1`` where the repository keeps tags.
+1.0. The release is commit 184ecb0.
+
+Commits after d48a229 change nothing that a layout reads. They change make's
+CI target, the name of the README picture, a docstring of the grade script,
+documents and records, and the four-state bench. The bench's own stop on a
+missing period could not fire, because the simulator refuses a run without a
+period first, so it was taken out (commit 6f6f2cd). The bench runs as before
+with a period given (FOUR-STATE PASS on the 125 MHz layout), and ``make ci``
+does not run it.
 
 Changes
 -------
@@ -79,6 +88,14 @@ Changes
 Results
 -------
 
+In run R20 the 115 MHz grade ran to the end. The 125 MHz grade's sign-off
+was killed for want of memory while two runs of the extra DRC rules (run R21)
+shared the machine, and it was run again in the same clone on its layouts as
+built (R20, second part). Sign-off figures come from the sign-off command's
+reports, the clock figures from the project's clock check on the same layouts
+with sign-off's corner parasitics, and the testbench figures from the RTL runs
+of the same sign-off.
+
 Run R20 rebuilt the 115 MHz levels to the DEF files of release 1.0 and gave
 every figure of runs R13 and R16 (setup +0.264 ns, ECO +0.263 ns; hold
 +0.124 ns; 0.144% IR drop; 106.2 mW). The 125 MHz levels, at 8.0 ns:
@@ -131,28 +148,72 @@ shift through all eight chains, the four-state run, the floorplan and scan
 targets and the clock check. Both hand-off sets were written; their
 manifests name commit d48a229, a clean tree at the start, and
 runs/signoff.csv as changed by the run (the 125 MHz rows that ``--record``
-added). Records: runs/r17_r19_grade_125.rst, runs/r20_release.rst and
-runs/r21_extra_rules_125.rst.
+added). Run R21 ran the extra DRC rules in the project's own tree, on the
+DEF files of run R20. The Kerry-CE Integration Notes give the 125 MHz figures
+in section 125 MHz grade. Records: runs/r17_r19_grade_125.rst,
+runs/r20_release.rst and runs/r21_extra_rules_125.rst.
 
 Open items
 ----------
 
-The open items of release 1.0.1 stand, in both grades: the latency goal (21
-cycles at record ends against 13, DR-24), mutant survivors 4 and 113, metal
-density, which the chip top checks, the scrub bubble request of DR-30, and
-the extra DRC rules outside ``make signoff``. New in release 1.1:
+The first six items below stand from earlier releases, in both grades and
+in all four levels of run R20 (commit d48a229). Release 1.1 adds the last
+three.
 
-- The 115 MHz grade keeps the release 1.0 flow settings; the 125 MHz grade's
-  closure settings would have to be signed off at 115 MHz before that grade
-  takes them.
-- The 125 MHz ECO revision's frozen exceptions name the five cells that the
-  ECO removes by the layout's own names; a base layout rebuilt with other
-  names needs the list renewed, and the frozen check fails until it is.
-- The locked limits of both grades plan 60,000 cells, twice the
-  requirements' first estimate of 30,000, where the corrected estimate is
-  about 73,000 synthesized cells; the size check passes (69,915 logic cells
-  at 125 MHz against its bar of 90,000), so no pending row is needed.
+.. list-table:: Open items of release 1.1
+   :header-rows: 1
+   :widths: 26 74
 
+   * - Item
+     - Figure and cause
+   * - latency to the packer input, goal
+       ``bench_max_packer_latency_cycles`` of at most 13
+     - 21 cycles after the tlast beat in records whose groups put four
+       distinct hashes into one head bank, with a pending row in each level.
+       With two ports per head bank and a write from every lane, such a group
+       needs two drain cycles once the bank's queue is full, so the 13 cycles
+       cannot hold for every input in the required architecture (Kerry-CE
+       Specification, Latency; Kerry-CE Design Review, DR-24). The testbench
+       counts cycles, so the 125 MHz grade has the same figure. The testbench
+       fails a run only beyond the derived worst case of 21 cycles at a record
+       end (25 for any symbol), because the sign-off command judges coverage,
+       mutants and the netlist runs only on a passing testbench.
+   * - mutant survivors 4 and 113
+     - Neither reaches a port. Survivor 4 changes a ring word that no read can
+       use, because the write buffer's stall keeps the ring within five
+       words. Survivor 113 lets a token without bytes run through the
+       pipeline after a core reset, which sends nothing.
+   * - metal density
+     - not checked in the block, which has no metal fill. The chip top fills
+       and checks it (Kerry-CE Integration Notes, Metal fill and density).
+   * - scrub bubble request
+     - The request stays up while the scrubber waits and checks (DR-30), which
+       costs throughput and latency on data that starves a head bank's second
+       port. The frozen RTL keeps it.
+   * - extra DRC rules
+     - The sign-off configurations leave them out, as the release bars do
+       above 10,000 cells, so ``make drc-extra`` runs them and ``make
+       signoff`` does not.
+   * - repeated code
+     - The duplicates tool's pairs in the frozen RTL and the constraints (the
+       two SRAM wrappers, the per-stage floor-window logic, the crossing block
+       in both SDCs) and the one pair in the latency probe's result
+       declarations are left as they are. Release 1.1 adds none.
+   * - 115 MHz flow settings
+     - The 115 MHz grade keeps the release 1.0 flow settings, so that its
+       layouts stay as signed off. The 125 MHz grade's closure settings
+       (flow/grade_125.tcl) would have to be signed off at 115 MHz before that
+       grade takes them.
+   * - frozen exceptions of ``kerry_ce_125_eco``
+     - They name the five cells that the ECO removes by the layout's own
+       names. A base layout rebuilt with other names needs the list renewed,
+       and the frozen check fails until it is.
+   * - cell estimate of the locked limits
+     - The locked limits of both grades plan 60,000 cells, twice the
+       requirements' first estimate of 30,000, where the corrected estimate is
+       about 73,000 synthesized cells (Kerry-CE Specification, Utilization
+       and core size). The size check passes (69,915 logic cells at 125 MHz
+       against its bar of 90,000), so no pending row is needed.
 
 Release 1.0.1
 =============
@@ -181,7 +242,9 @@ Changes
      - Record
    * - extra DRC rules on the release layouts
      - ``make drc-extra`` runs the kit's main and extra rules through the
-       sign-off command on both layouts. Both have 0 markers in 862 rules;
+       sign-off command on both layouts. Run R14 ran it with commit 7964d68
+       on the layouts rebuilt from commit d891810, which are the DEF files of
+       run R13. Both have 0 markers in 862 rules;
        the runs took 2,356 and 2,367 seconds side by side on ten cores, and
        the front-end part of the extra rules, on one core, set the time.
      - run R14
@@ -263,6 +326,13 @@ SG13G2, built from commit fd45066 by ``make signoff`` from a clean checkout
 OPEN for both, with every check passed and one locked goal, the latency to the
 packer input, missed. The release is tagged ``v1.0`` where the repository
 keeps tags. Commits after fd45066 change only documents and records.
+
+Release 1.0 closed the derivation of the latency goal and the latency probe,
+coverage, mutants and the netlist runs on the frozen RTL, the clock check on
+corner parasitics (record "R11 layouts, clock check on corner parasitics"),
+the count of cells per unit (Kerry-CE Specification, Cells per unit), the
+stage-1 clock gating trial (record "Stage-1 clock gating trial") and the
+hand-off sets.
 
 Revisions
 ---------
