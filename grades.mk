@@ -1,9 +1,10 @@
-# Speed grades: each grade is a pair of levels, the base revision and the ECO
-# revision, with their own sign-off configurations and build folders, and the
-# same RTL, floorplan and flow. The core period is the level's: make reads it
-# from the base configuration's modes and hands it to every tool that reads
-# the SDC.
-GRADES := 115 125
+# Derivatives: each speed grade or outline is a pair of levels, the base
+# revision and the ECO revision, with their own sign-off configurations and
+# build folders, and the same RTL and flow. GRADE selects one: 115 and 125 are
+# the speed grades on release 1.0's outline, compact the 115 MHz grade on the
+# compact outline. The core period is the level's: make reads it from the base
+# configuration's modes and hands it to every tool that reads the SDC.
+GRADES := 115 125 compact
 GRADE ?= 115
 ifeq ($(GRADE),115)
 LEVEL := kerry_ce
@@ -13,6 +14,10 @@ else ifeq ($(GRADE),125)
 LEVEL := kerry_ce_125
 GRADE_DIR := build/grade_125
 GRADE_DESIGN := $(GRADE_DIR)/design.json
+else ifeq ($(GRADE),compact)
+LEVEL := kerry_ce_compact
+GRADE_DIR := build/compact
+GRADE_DESIGN := design.json
 else
 $(error GRADE is one of $(GRADES), not $(GRADE))
 endif

@@ -97,9 +97,23 @@ set spare_width [expr {$core_width - 2 * $half_width - $minimum_total}]
 if {$spare_width < 0} {
   error [format "core is %.1f um too narrow for the macro rows and corridors" [expr {-$spare_width}]]
 }
+# Spare width goes by track counts, or by the logic that each corridor holds
+# where the settings give corridor_logic.
+if {[dict size $corridor_logic] > 0} {
+  set corridor_weight $corridor_logic
+} else {
+  set corridor_weight $corridor_minimum
+}
+if {[lsort [dict keys $corridor_weight]] ne [lsort [dict keys $corridor_minimum]]} {
+  error "corridor weights [dict keys $corridor_weight] are not the corridors [dict keys $corridor_minimum]"
+}
+set weight_total 0.0
+dict for {corridor weight} $corridor_weight {
+  set weight_total [expr {$weight_total + $weight}]
+}
 set corridor_width {}
 dict for {corridor width} $corridor_minimum {
-  dict set corridor_width $corridor [expr {$width + $spare_width * $width / $minimum_total}]
+  dict set corridor_width $corridor [expr {$width + $spare_width * [dict get $corridor_weight $corridor] / $weight_total}]
 }
 puts "corridor minimum $corridor_minimum"
 puts "corridor width $corridor_width"
@@ -112,9 +126,21 @@ set spare_height [expr {$core_height - $south_band - 4 * $history_height - 2 * $
 if {$spare_height < 0} {
   error [format "core is %.1f um too low for the macro rows, channels and street" [expr {-$spare_height}]]
 }
-set weight_total [expr {2 * $channel_weight + $street_weight}]
-set channel_height [expr {$channel_minimum + $spare_height * $channel_weight / $weight_total}]
-set street_height [expr {$street_minimum + $spare_height * $street_weight / $weight_total}]
+# Spare height goes by weights, or, where the settings give the street's cell
+# area, the street is sized to hold it at street_density and the channels
+# share the rest.
+if {$street_cell_area ne ""} {
+  set street_height [expr {max($street_minimum, $street_cell_area / ($street_density * $core_width))}]
+  set channel_height [expr {$channel_minimum + ($spare_height + $street_minimum - $street_height) / 2}]
+  if {$channel_height < $channel_minimum} {
+    error [format "core is %.1f um too low for a street of %.1f um and the channels" \
+      [expr {2 * ($channel_minimum - $channel_height)}] $street_height]
+  }
+} else {
+  set weight_total [expr {2 * $channel_weight + $street_weight}]
+  set channel_height [expr {$channel_minimum + $spare_height * $channel_weight / $weight_total}]
+  set street_height [expr {$street_minimum + $spare_height * $street_weight / $weight_total}]
+}
 puts [format "channel %.1f um (minimum %.1f), street %.1f um (minimum %.1f)" \
   $channel_height $channel_minimum $street_height $street_minimum]
 

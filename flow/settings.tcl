@@ -61,6 +61,12 @@ set street_signals 180
 # Spare height goes to the channels and the street by their share of the logic.
 set channel_weight 1.0
 set street_weight 1.6
+# An outline may size the street from the cell area that it holds (um2) at a
+# density instead, and split spare corridor width by the logic area that each
+# corridor holds (um2) instead of by track counts; none here.
+set street_cell_area {}
+set street_density {}
+set corridor_logic {}
 
 # gaps between macro backs and between head and link are kept free of cells
 set back_gap 8.0
