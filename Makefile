@@ -8,17 +8,20 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-grades function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco
 
-# Every target works on one grade's pair of levels, GRADE=115 (the default) or
-# GRADE=125; CI and the whole sign-off take every grade.
+# Every target works on one pair of levels, GRADE=115 (the default), GRADE=125
+# or GRADE=compact; CI and the whole sign-off take every pair.
 
 # landing checks: function of both revisions of every grade, the latency probe with its
 # bounds on the beats in flight, flow through placement, early constraints, equivalence
 ci: function eco-function latency_probe flow-ci early equivalence ci-grades
 
-# The other grades run the same RTL and testbench at their own period; CI leaves
-# their mutants, which count cycles alike, to the whole sign-off.
+# The other speed grades run the same RTL and testbench at their own period; CI
+# leaves their mutants, which count cycles alike, to the whole sign-off. The
+# compact outline has the 115 MHz grade's design description, so CI checks its
+# limits and places it, with the floorplan check and the early sign-off.
 ci-grades:
-	$(foreach grade,$(filter-out $(GRADE),$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) FUNCTION_CHECKS=lock,design,bench,coverage &&) true
+	$(foreach grade,$(filter-out $(GRADE) compact,$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) FUNCTION_CHECKS=lock,design,bench,coverage &&) true
+	$(MAKE) function eco-function flow-ci early GRADE=compact FUNCTION_CHECKS=lock,design
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
