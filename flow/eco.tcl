@@ -302,6 +302,9 @@ if {$eco_repair_design} {
   foreach inst [$block getInsts] {
     dict set known [$inst getName] 1
   }
+  if {$eco_max_transition ne ""} {
+    set_max_transition $eco_max_transition [current_design]
+  }
   repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
   foreach inst $held {
     $inst setDoNotTouch 0

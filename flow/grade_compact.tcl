@@ -37,3 +37,9 @@ set corridor_logic {west 134000.0 centre 264000.0 east 236000.0}
 set corner_cap_scale {slow 1.12 fast 0.88}
 set keep_port_buffers 1
 set eco_repair_design 1
+
+# The first compact ECO joined a new and2 1.5 mm away to a nor2_1 in the input
+# stream's logic, whose net came out at 178 fF and 2.26 ns after routing, and
+# missed setup by 1.147 ns (run R26). Liberty's 2.5 ns let repair pass it, so the
+# ECO's repair holds the touched nets to the 125 MHz grade's 0.8 ns.
+set eco_max_transition 0.8

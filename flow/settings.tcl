@@ -116,8 +116,10 @@ set hold_margin 0.1
 set max_transition {}
 set keep_port_buffers 0
 set corner_cap_scale {}
-# whether the ECO stage buffers the nets that its new cells lengthen
+# whether the ECO stage buffers the nets that its new cells lengthen, and a
+# transition limit in ns for that repair alone (none: the stage's own)
 set eco_repair_design 0
+set eco_max_transition {}
 
 # scan
 set scan_twins {
