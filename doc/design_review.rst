@@ -7,7 +7,8 @@ architecture plan or through a later change to it. DR-1 to DR-12 come from the
 review of the plan and DR-13 to DR-17 from the review of the changes that
 followed. DR-18 to DR-23 record where the Kerry-CE Specification departs from
 the plan, each with the case that made the plan's rule fail, and DR-24 comes
-from the latency derivation in the specification. A finding stays open until
+from the latency derivation in the specification. DR-31 comes from the review
+of the compact outline plan. A finding stays open until
 its covering test or run passes. Testbench runs are named by their plusarg.
 Every run named below passes on the RTL of the release that the README
 names; flow items name the run record in runs/.
@@ -281,3 +282,22 @@ names; flow items name the run record in runs/.
        five transfers a visit (Kerry-CE Specification, Latency). Asking only
        in the read and write states would take three of them off.
      - latency probe (record "DR-24 drain bubble attempt" in runs/)
+   * - DR-31
+     - Compact outline: with release 1.0's spare-height weights (channel 1.0,
+       street 1.6, channel 1.0) the 65% core of 2208.5 x 1474.2 um gives a
+       street of 306 um, 0.675 mm2, where release 1.0's street held 0.506 mm2
+       of cells (53.8% of 381 um across 2469 um), so the street would be about
+       75% dense against the floorplan check's 60% rule. Split by track counts,
+       the east corridor would hold 0.21 mm2 against 0.22 mm2 of packer and
+       selector.
+     - high
+     - The street is sized from the cells that it holds (0.506 mm2 at 55%),
+       the channels share the rest of the height, and spare corridor width is
+       split by the logic that each corridor holds, with the compare logic that
+       the shorter channels no longer hold given to the west and centre
+       corridors (Kerry-CE Specification, Compact outline). The outline is
+       kept as numbers in the settings. Where the 60% rule and the outline
+       cannot both hold, the outline gives way: the street stayed over 60% at
+       65% and the compact outline is 63%.
+     - floorplan check's street density on the compact placement (run R26),
+       and the compact ECO level's sign-off (run R27)

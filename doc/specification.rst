@@ -1122,6 +1122,69 @@ at most 60% dense after placement, so that the cells of the ECO revision fit
 beside the loop. Scripts find the macros by master name and lane index, not by fixed
 coordinates.
 
+Compact outline
+---------------
+
+The compact outline (levels ``kerry_ce_compact`` and ``kerry_ce_compact_eco``)
+places the same macros, rows, corridors, pins and grid on a smaller core at
+115 MHz. Its core is sized by the same rule from the synthesized netlist, with
+1,125,367 um2 of cells (flops at their scan twin's area) and 987,922 um2 of
+macros, and is kept as numbers in the flow's settings.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Quantity
+     - Planned (65%)
+     - Built (63%)
+   * - core
+     - 2208.48 x 1474.20 um
+     - 2243.04 x 1496.88 um
+   * - die
+     - 3,336,065 um2
+     - 3,439,068 um2
+   * - street
+     - 416.6 um
+     - 410.2 um
+   * - each compare channel
+     - 152.3 um
+     - 166.9 um
+   * - west, centre, east corridor
+     - 127.4, 228.6, 187.3 um
+     - 132.8, 242.5, 202.7 um
+
+The heights of the south band (40 um), the four history rows (64.36 um each),
+the two head rows (219.77 um each) and the two back gaps (8 um each) take
+752.98 um, so that 721.2 um (65%) or 743.9 um (63%) remain for the street and
+the two channels. With release 1.0's weights the 65% street would be 306 um
+high, 0.675 mm2, where release 1.0's street held 0.506 mm2 of cells after
+placement (53.8% of 381.25 x 2469.12 um, run R16), about 75% dense (design
+review DR-31). The compact street is therefore sized to hold 0.506 mm2 at 55%
+density, 0.506 mm2 / (0.55 x 2243.04 um) = 410.2 um, and the channels share the
+rest equally.
+
+The three corridors have 577.9 um between the two macro halves, of which
+110.9 um is the track minimum. The spare width is split by the cell area that
+each corridor must hold after placement rather than by track counts. The east
+corridor holds the packer and selector, 0.216 mm2 synthesized and 0.236 mm2
+after placement repair. The west and centre corridors hold what they held in
+release 1.0 outside the street (0.069 and 0.199 mm2) and, split evenly, the
+compare logic that the shorter channels no longer hold. Release 1.0's channels
+held 0.351 mm2 at 253.16 um, and channels of 159.6 um hold 0.221 mm2 at that
+density, which leaves 0.130 mm2. The weights are 0.134, 0.264 and 0.236 mm2.
+
+The floorplan check holds the street to at most 60% density after placement.
+The placer fills the street, where the chain loop and the head write queues
+sit, up to its target density of 0.60, and the repair after placement adds a
+few points. At 65% the street ended 60.3% dense at 416.6 um and also at 458 um,
+and capping its density pushed the head write queues out of it, which cost
+1.2 to 3.5 ns at global route (runs R22 to R24). At 64% it ended 58.9% dense,
+but the head bank write data missed setup by 0.68 ns after routing (run R25).
+The 60% rule stands, so the outline gives way to 63%, where the street ends
+58.2% dense (run R26). The die is then 3.0% over the die area goal of
+3,340,000 um2, which stays open.
+
 Power grid
 ==========
 
