@@ -986,11 +986,248 @@ figure as at 115 MHz, since the testbench counts cycles) are 400 MB/s, and
 the required 3.0 bytes per cycle are 375 MB/s. The latency in cycles is that
 of the 115 MHz grade; in time it is 8% shorter.
 
+Compact outline
+===============
+
+The compact outline (release 1.2) is the 115 MHz block on a smaller core: the
+same RTL, SRAM macros, period, pin edges, power grid, layers and testbench, in
+both revisions. Its levels are ``kerry_ce_compact`` and
+``kerry_ce_compact_eco`` (``make ... GRADE=compact``). The macro rows,
+corridors, street and channels are placed by the same rules as at 115 MHz
+(Kerry-CE Specification, Compact outline), so the arrangement of the block is
+unchanged while every coordinate below differs. The figures come from run R27
+(commit 340c1ef); every figure that these notes give without a level is the
+115 MHz grade's and holds for the compact outline too unless this section
+gives another.
+
+.. figure:: images/kerry_ce_compact_layout.png
+   :alt: Routed base layout of kerry_ce_compact
+
+   Routed base layout of ``kerry_ce_compact`` (run R26, the DEF file that run
+   R27 rebuilt).
+
+Outline and pins
+----------------
+
+The die is 2,263.20 x 1,519.56 um (3,439,068 um2) and the core 2,243.04 x
+1,496.88 um, inset 10.08 um from the west and east edges and 11.34 um from the
+south and north edges. The die is 17.1% smaller than the 115 MHz grade's
+4,149,580 um2, and 3.0% over the die area goal of 3,340,000 um2, which stays
+open (Kerry-CE Specification, Compact outline). The pin edges and layers are
+those of the 115 MHz grade, at the positions below (``scripts/pin_table.py``
+on the base layout of run R26; the ECO layout gives the same table).
+
+.. list-table:: Signal pins
+   :header-rows: 1
+   :widths: 16 26 9 10 7 22
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position along the edge (um)
+   * - input stream
+     - ``s_axis_*``
+     - west
+     - Metal3
+     - 39
+     - 471.66 to 503.58
+   * - output stream
+     - ``m_axis_*``
+     - east
+     - Metal3
+     - 75
+     - 1,011.78 to 1,078.98
+   * - register port
+     - ``reg_*`` but the clock and reset
+     - south
+     - Metal2
+     - 71
+     - 1,947.36 to 2,143.20
+   * - clocks
+     - ``core_clk``
+     - south
+     - Metal2
+     - 1
+     - 1,398.24
+   * - clocks
+     - ``reg_clk``
+     - south
+     - Metal2
+     - 1
+     - 2,055.84
+   * - resets
+     - ``reg_rst_n``
+     - south
+     - Metal2
+     - 1
+     - 2,134.56
+   * - resets
+     - ``core_rst_n``
+     - south
+     - Metal2
+     - 1
+     - 2,149.92
+   * - scan
+     - ``scan_in[4:0]``
+     - south
+     - Metal2
+     - 5
+     - 20.64 to 24.48
+   * - scan
+     - ``scan_out[3:1]``
+     - south
+     - Metal2
+     - 3
+     - 1,023.84 to 1,027.68
+   * - scan
+     - ``scan_en``
+     - south
+     - Metal2
+     - 1
+     - 1,089.12
+   * - scan
+     - ``scan_out`` bits 0, 4, 5, 6, 7
+     - south
+     - Metal2
+     - 5
+     - 1,174.56 to 1,193.76
+   * - scan
+     - ``scan_mode``
+     - south
+     - Metal2
+     - 1
+     - 2,144.16
+   * - scan
+     - ``scan_in[7:5]``
+     - south
+     - Metal2
+     - 3
+     - 2,237.28 to 2,242.08
+
+Views
+-----
+
+``make handoff GRADE=compact`` and ``make eco-handoff GRADE=compact`` write
+the sets into ``build/compact/flow/handoff/kerry_ce_compact_base`` and
+``build/compact/eco/flow/handoff/kerry_ce_compact_eco``, with the files named
+after those folders. The Liberty cell and the GDS top cell stay ``kerry_ce``,
+so a chip takes the views of the outline it holds.
+
+Power feed
+----------
+
+The chip's TopMetal2 straps cross the block at y = 61.34 + 100 k um, k = 0 to
+14, 15 on each TopMetal1 strap. The compact core has 45 VDD and 44 VSS straps,
+so the IR-drop run feeds 675 points of VDD and 660 of VSS
+(``signoff/kerry_ce_compact.sources.toml``, written from the routed DEF).
+
+Clocks
+------
+
+.. list-table:: Clock tree of the compact outline, run R27 (project's clock check, sign-off's corner parasitics)
+   :header-rows: 1
+   :widths: 16 12 14 14 14 16 14
+
+   * - Level
+     - Corner
+     - Sinks
+     - Earliest (ns)
+     - Mean (ns)
+     - Insertion, latest (ns)
+     - Skew (ns)
+   * - base
+     - slow
+     - 8,024
+     - 1.855
+     - 2.109
+     - 2.372
+     - 0.517
+   * - base
+     - fast
+     - 8,024
+     - 0.818
+     - 0.926
+     - 1.098
+     - 0.280
+   * - ECO
+     - slow
+     - 8,025
+     - 1.859
+     - 2.110
+     - 2.372
+     - 0.514
+   * - ECO
+     - fast
+     - 8,025
+     - 0.818
+     - 0.926
+     - 1.098
+     - 0.280
+
+The sinks count the registers and the 24 SRAM clock pins of ``core_clk``.
+The insertion delay stays under the 3.0 ns limit, 0.010 ns shorter than at
+115 MHz on release 1.0's outline, and the skew is 0.095 ns larger, within
+the 0.6 ns limit. The port budgets are those of the 115 MHz grade.
+
+Power and IR drop
+-----------------
+
+.. list-table:: Power by group on the mixed workload, typical corner, run R27
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - 115 MHz (mW)
+     - Compact (mW)
+   * - total
+     - 106.2
+     - 108.8
+   * - SRAM macros
+     - 36.7
+     - 36.7
+   * - sequential cells
+     - 31.3
+     - 31.4
+   * - combinational cells
+     - 19.2
+     - 20.5
+   * - clock tree
+     - 19.0
+     - 20.2
+
+The compact layout takes 2.5% more power than release 1.0's, in the
+combinational cells and the clock tree, since its routed wires are 4.5%
+longer (6.92 against 6.63 m) and its repair added 3.4% more cell area. The
+ECO revision takes 108.8 mW.
+
+.. list-table:: Static IR drop of the compact outline, run R27, both revisions
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Rail
+     - Worst drop (mV)
+     - Worst drop (%)
+     - Limit (%)
+   * - VDD
+     - 1.10
+     - 0.092
+     - 3
+   * - VSS
+     - 0.602
+     - 0.050
+     - 3
+
+The worst VDD point is a leaf buffer of the core clock tree at (356.1,
+575.1) um. Both rails stay far under the limit, and under the 0.144% of
+release 1.0's outline (VSS); the cause of the difference was not traced.
+
 Building
 ========
 
-The block is built and checked with make. Every target works on the pair of
-levels of one speed grade, which ``GRADE`` selects.
+The block is built and checked with make. Every target works on one pair of
+levels, a speed grade or the compact outline, which ``GRADE`` selects.
 
 .. list-table:: Grades
    :header-rows: 1
@@ -1008,12 +1245,18 @@ levels of one speed grade, which ``GRADE`` selects.
      - ``kerry_ce_125``, ``kerry_ce_125_eco``
      - ``signoff/kerry_ce_125.toml``, ``signoff/kerry_ce_125_eco.toml``
      - ``build/grade_125/flow``, ``build/grade_125/eco/flow``
+   * - compact
+     - ``kerry_ce_compact``, ``kerry_ce_compact_eco``
+     - ``signoff/kerry_ce_compact.toml``, ``signoff/kerry_ce_compact_eco.toml``
+     - ``build/compact/flow``, ``build/compact/eco/flow``
 
 The grade selects the sign-off configurations, whose modes give the core
 period to both SDCs (``CORE_PERIOD_NS``), the design description and the
 flow's grade settings. The 125 MHz design description is written to
 ``build/grade_125/design.json`` with the core clock at 8.0 ns, and the
-125 MHz settings are in ``flow/grade_125.tcl``.
+125 MHz settings are in ``flow/grade_125.tcl``. The compact pair takes the
+115 MHz design description and adds its outline and closure settings in
+``flow/grade_compact.tcl`` (section Compact outline).
 
 .. list-table:: Make targets
    :header-rows: 1
@@ -1024,8 +1267,8 @@ flow's grade settings. The 125 MHz design description is written to
    * - ``make ci``
      - the landing check below
    * - ``make signoff``
-     - rebuilds both revisions of every grade in ``SIGNOFF_GRADES`` (both
-       grades by default) from a clean checkout to GDS, runs the whole
+     - rebuilds both revisions of every pair in ``SIGNOFF_GRADES`` (all
+       three by default) from a clean checkout to GDS, runs the whole
        sign-off command on each level, runs the own checks on each layout and
        writes the hand-off sets
    * - ``make drc-extra``
@@ -1047,21 +1290,24 @@ clock insertion delay and skew, scan shift through every chain, a four-state
 simulation of the final netlist and equivalence with the RTL. The hand-off
 manifests name the commit that was checked out when the run began, and say
 whether the tree differed from it then or was changed by the run.
-``make -j2 signoff`` runs the two grades side by side, ``SIGNOFF_CORES`` sets
+``make -j2 signoff`` runs two pairs side by side, ``SIGNOFF_CORES`` sets
 the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
 ``runs/signoff.csv``.
 
 ``make ci`` is the test command that CI runs at every landing. It runs:
 
 - the sign-off command's function checks (lock, design, bench, coverage,
-  mutants) on both 115 MHz revisions, and the testbench and coverage on both
-  125 MHz revisions,
+  mutants) on both 115 MHz revisions, the testbench and coverage on both
+  125 MHz revisions, and the lock and design checks on both compact
+  revisions,
 - the latency probe over every testbench run, with its bounds on the beats in
   flight,
 - synthesis and the layout through legal placement, with the floorplan and
   scan check and the check for unconstrained endpoints, illegal macros and
   unconnected supplies,
 - the sign-off command's early constraint check on the placed DEF,
+- the compact outline through legal placement, with the same checks and the
+  early constraint check,
 - the equivalence proof of the placed netlist against the RTL.
 
 .. list-table:: Run times on the build machine

@@ -2,6 +2,135 @@
 Kerry-CE Release Notes
 ======================
 
+Release 1.2
+===========
+
+Release 1.2 adds a compact outline of the 115 MHz block in both revisions, the
+levels ``kerry_ce_compact`` (base revision) and ``kerry_ce_compact_eco`` (ECO
+revision), on the locked compact limits, with the RTL, SRAM macros, period,
+pin edges, layers, testbench and targets of release 1.0. The compact limits
+ask for a die of at most 3,340,000 um2, which a core at 65% starting
+utilization would give. At 65% the chain street ended over the floorplan
+check's 60% density rule in every attempt, and at 64% setup missed after
+routing, so the outline is 63%: a die of 3,439,068 um2, 17.1% smaller than
+release 1.0's and 3.0% over the goal, which stays open (runs R22 to R26). The
+released levels keep their layouts (the same DEF files).
+
+Changes
+-------
+
+.. list-table:: Changes in release 1.2
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Item
+     - Change
+     - Record
+   * - compact pair in make
+     - ``GRADE=compact`` selects the compact levels, their build folders
+       (``build/compact/``) and the settings in ``flow/grade_compact.tcl``,
+       with the 115 MHz design description. ``make signoff`` runs all three
+       pairs; ``SIGNOFF_GRADES`` selects some. ``make ci`` checks the compact
+       levels' limits and places the compact outline with its floorplan
+       check and early sign-off.
+     - commits 6415c9b, 1751618
+   * - street and corridors from their logic
+     - The floorplan can size the chain street from the cell area that it
+       holds at a density, and split spare corridor width by the logic that
+       each corridor holds (design review DR-31). The compact outline sizes
+       its street for 0.506 mm2 at 55% and weights the corridors by 0.134,
+       0.264 and 0.236 mm2. The released grades leave both unset.
+     - commit 6415c9b, runs R22, R26
+   * - compact closure
+     - The compact outline repairs the routed block on sign-off's corner
+       capacitance, keeps the ports' buffers from repair and buffers the
+       ECO's touched nets, as the 125 MHz grade does, without its 0.8 ns
+       transition limit, whose buffers took the street over 60%.
+     - runs R24, R25
+   * - ECO transition limit
+     - The ECO stage's repair of touched nets takes a transition limit of its
+       own where a level sets one (``eco_max_transition``). The compact ECO
+       sets 0.8 ns, after a new gate's load 680 um away slowed a nor2_1 net
+       to 2.26 ns and setup missed by 1.147 ns.
+     - commit c75e4e8, run R26
+   * - latency probe in the team's simulator
+     - The latency probe is built and run in the team's simulator through
+       ``tools/``, in 2 s where the open simulator took 135 s, with the same
+       figures in 11 of 12 runs. In the backpressure run the two simulators
+       order the testbench's ready shaping and its driver differently on the
+       same clock edge, so the skid figures differ (134 against 138 beats);
+       both pass.
+     - commits 35426de, 7a1ef36
+   * - README
+     - The README is short: the design, one layout picture, what is closed
+       and open, the targets with a column per level, build and test, and
+       the tools. The history of earlier releases moved here, and the build
+       notes to the Kerry-CE Integration Notes (Building).
+     - commit 3071917
+
+Results
+-------
+
+Run R27 built and judged all six levels from clean clones of commit 340c1ef
+placed beside the project, so that the sign-off command found and compared
+the lock. It ran in two parts because two pairs of levels side by side took
+up to 36 GB of the machine's 47 GB: the compact and 115 MHz pairs together
+(1 h 9 min), then the 125 MHz pair. Every level ended SIGNOFF OPEN, with
+every check passed but the goals. The released levels gave their DEF files
+of release 1.1 again and the figures of run R20.
+
+.. list-table:: Compact outline, run R27
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - kerry_ce_compact
+     - kerry_ce_compact_eco
+   * - die (goal at most 3,340,000 um2)
+     - 2263.20 x 1519.56 um, 3,439,068 um2 (open)
+     - the same (frozen)
+   * - starting and final utilization
+     - 62.9%, 70.3% (cells and macros over the core)
+     - 70.3%
+   * - setup slack, slow corner, 5% OCV, 0.26 ns uncertainty
+     - +0.164 ns
+     - +0.164 ns
+   * - hold slack, every mode and corner
+     - +0.112 ns
+     - +0.111 ns
+   * - core_clk insertion delay, slow / fast (clock check)
+     - 2.372 / 1.098 ns
+     - 2.372 / 1.098 ns
+   * - core_clk skew, slow / fast
+     - 0.517 / 0.280 ns
+     - 0.514 / 0.280 ns
+   * - static IR drop, worst rail
+     - 0.092% (VDD, 1.10 mV)
+     - 0.092% (VDD, 1.10 mV)
+   * - power, mixed workload, typical corner
+     - 108.8 mW (106.2 mW in release 1.0)
+     - 108.8 mW
+   * - routed wire length
+     - 6.92 m (6.63 m in release 1.0)
+     - 6.93 m
+   * - DRC (main rules), LVS, antennas
+     - 0 markers, LVS passed, 0 nets
+     - 0 markers, LVS passed, 0 nets
+   * - ECO disturbance
+     -
+     - 0 moved, 0 removed, 14 added, 66 nets rerouted, frozen 7 of 7
+   * - goals
+     - latency 21 cycles, die area (open)
+     - latency 21 cycles, die area (open)
+
+Both compact revisions passed the testbench (12 of 12 runs), coverage (98%
+lines, 96.6% branches), mutants (29 of 30, 19 of 20), the netlist runs
+(24 of 24), equivalence and crossings, and the own checks: the floorplan and
+scan targets with the street 58.2% dense, the clock check, scan shift
+through all eight chains and the four-state run. Both hand-off sets were
+written, and their timing checks gave sign-off's figures. The sign-off
+excerpts are in runs/ (record "R27 sign-off excerpts").
+
 Release 1.1
 ===========
 

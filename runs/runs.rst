@@ -6,7 +6,8 @@ Every layout run that decided something is listed here, failed ones too. Slack
 figures from the flow are the router's own estimates at the slow corner with
 5% derate and 0.26 ns of setup uncertainty; sign-off figures come from the
 sign-off command on extracted parasitics. Cell counts are those of synthesis,
-buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one, and so do R17 to R19).
+buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one, and so do R17 to R19 and R22 to R26).
+R27 and R28 have one record, with R27's sign-off excerpts beside it.
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -248,6 +249,60 @@ layout, has a record of its own.
      - 0
      - 0 in 862 rules, both 125 MHz layouts
      - same DEF files as R20
+   * - R22
+     - compact outline at 65%: street sized from its cells, corridors by their logic, 1.0 closure settings
+     - GDS, floorplan check, sign-off slack and electrical
+     - +0.613 (sign-off +0.174)
+     - 0
+     - +0.132 (sign-off +0.103)
+     - 0
+     - not run
+     - core 2208.5 x 1474.2 um; street 60.3% dense, over the 60% rule
+   * - R23
+     - 65% with a density cap over the street (caps 0.50 to 0.95 of the placement target)
+     - placement; GDS and sign-off slack and electrical at cap 0.85
+     - +0.560 at cap 0.85 (sign-off: recovery -0.164, 42 slew and capacitance misses); global route -1.171 to -3.497
+     - 
+     - sign-off +0.123
+     - 
+     - not run
+     - street 41.7 to 55.3%, channels and east corridor 69 to 86%
+   * - R24
+     - 65% with a taller street, a placement target of 0.58, or the 125 MHz closure settings
+     - placement; GDS and sign-off slack and electrical with the 125 MHz settings
+     - +0.799 (sign-off +0.673, 125 MHz settings)
+     - 0
+     - sign-off +0.122
+     - 
+     - not run
+     - street 60.3%, 61.9% and 62.3%, all over the 60% rule
+   * - R25
+     - 64%, street at 55% and at 50%
+     - GDS (street at 55%); clock tree (street at 50%, stopped)
+     - -0.709 (street at 55%); -1.227 after the clock tree (street at 50%)
+     - -31.722
+     - +0.098
+     - 
+     - not run
+     - core 2225.8 x 1485.5 um; street 58.9%; misses at the head bank write data and the clock gate enables of the history
+   * - R26
+     - 63%, the compact outline, both revisions
+     - GDS, sign-off slack, electrical and frozen, own checks
+     - +0.220 (sign-off +0.164, ECO +0.164)
+     - 0
+     - +0.133 (sign-off +0.112, ECO +0.111)
+     - 0
+     - not run
+     - core 2243.0 x 1496.9 um, die 3,439,068 um2; street 58.2%; DEF MD5 430fdcdd, ECO 4832c527
+   * - R27
+     - ``make signoff`` of all six levels from clean clones of commit 340c1ef beside the project, release 1.2, in two parts (compact and 115 MHz pairs, then 125 MHz)
+     - GDS, SIGNOFF OPEN for all six (latency goal; die area goal at the compact levels), own checks passed
+     - sign-off +0.264, ECO +0.263 (115 MHz); +0.365, ECO +0.166 (125 MHz); +0.164, ECO +0.164 (compact)
+     - 0
+     - sign-off +0.124 (115 MHz), +0.110 (125 MHz), +0.112 and +0.111 (compact)
+     - 0
+     - 0 (main rules, all six)
+     - DEF files of R13, R18, R19 and R26; compact die 3,439,068 um2, final utilization 70.3%
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1

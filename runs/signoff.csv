@@ -50,6 +50,40 @@ kerry_ce_125_eco,setup_slack_ns,0.166108
 kerry_ce_125_eco,synth_cells,72846
 kerry_ce_125_eco,timed_endpoints,41504
 kerry_ce_125_eco,wire_length_um,6.79191e+06
+kerry_ce_compact,bench_bytes_per_cycle,3.203
+kerry_ce_compact,bench_cycles,15825
+kerry_ce_compact,bench_latency_cycles,16
+kerry_ce_compact,bench_packer_latency_cycles,12
+kerry_ce_compact,cell_area_um2,1.3719e+06
+kerry_ce_compact,core_area_um2,3.35756e+06
+kerry_ce_compact,die_area_um2,3.43907e+06
+kerry_ce_compact,excepted_endpoints,7804
+kerry_ce_compact,exceptions,18
+kerry_ce_compact,hold_slack_ns,0.11157
+kerry_ce_compact,max_delays_ns,8.695
+kerry_ce_compact,period_ns,8.695
+kerry_ce_compact,power_mw,108.812
+kerry_ce_compact,setup_slack_ns,0.163861
+kerry_ce_compact,synth_cells,72760
+kerry_ce_compact,timed_endpoints,41498
+kerry_ce_compact,wire_length_um,6.9216e+06
+kerry_ce_compact_eco,bench_bytes_per_cycle,3.203
+kerry_ce_compact_eco,bench_cycles,15825
+kerry_ce_compact_eco,bench_latency_cycles,16
+kerry_ce_compact_eco,bench_packer_latency_cycles,12
+kerry_ce_compact_eco,cell_area_um2,1.37207e+06
+kerry_ce_compact_eco,core_area_um2,3.35756e+06
+kerry_ce_compact_eco,die_area_um2,3.43907e+06
+kerry_ce_compact_eco,excepted_endpoints,7806
+kerry_ce_compact_eco,exceptions,18
+kerry_ce_compact_eco,hold_slack_ns,0.11092
+kerry_ce_compact_eco,max_delays_ns,8.695
+kerry_ce_compact_eco,period_ns,8.695
+kerry_ce_compact_eco,power_mw,108.828
+kerry_ce_compact_eco,setup_slack_ns,0.163861
+kerry_ce_compact_eco,synth_cells,72294
+kerry_ce_compact_eco,timed_endpoints,41504
+kerry_ce_compact_eco,wire_length_um,6.9256e+06
 kerry_ce_eco,bench_bytes_per_cycle,3.203
 kerry_ce_eco,bench_cycles,15825
 kerry_ce_eco,bench_latency_cycles,16
