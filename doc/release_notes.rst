@@ -116,6 +116,9 @@ of release 1.1 again and the figures of run R20.
    * - DRC (main rules), LVS, antennas
      - 0 markers, LVS passed, 0 nets
      - 0 markers, LVS passed, 0 nets
+   * - DRC with the kit's extra rules (run R28)
+     - 0 markers in 862 rules
+     - 0 markers in 862 rules
    * - ECO disturbance
      -
      - 0 moved, 0 removed, 14 added, 66 nets rerouted, frozen 7 of 7
@@ -129,7 +132,47 @@ lines, 96.6% branches), mutants (29 of 30, 19 of 20), the netlist runs
 scan targets with the street 58.2% dense, the clock check, scan shift
 through all eight chains and the four-state run. Both hand-off sets were
 written, and their timing checks gave sign-off's figures. The sign-off
-excerpts are in runs/ (record "R27 sign-off excerpts").
+excerpts are in runs/ (record "R27 sign-off excerpts"). Run R28 ran the kit's
+extra DRC rules on both compact layouts, rebuilt to R27's DEF files: 0
+markers in 862 rules on each.
+
+Open items
+----------
+
+.. list-table:: Open items of release 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Cause and state
+   * - compact die area goal
+     - 3,439,068 um2 against 3,340,000 um2. At 65% the chain street ended
+       60.3 to 62.3% dense after placement against the floorplan check's 60%
+       rule, which holds room for the ECO's cells, and a density cap that
+       held it down pushed the head write queues out of the street (1.2 to
+       3.5 ns lost at global route); at 64% setup missed by 0.68 ns after
+       routing at the head bank write data, and by 1.23 ns at the history
+       clock gate enables with a taller street. Pending rows in both compact
+       levels (runs R22 to R26).
+   * - corridor weights of the compact outline
+     - The compare logic given to the west and centre corridors was worked
+       out for the 64% outline's channels (0.130 mm2); the 63% outline's
+       channels would leave 0.120 mm2. The weights stay as the closing run
+       had them.
+   * - latency goal
+     - Open at all six levels, as in release 1.1 (design review DR-24).
+   * - testbench race in the backpressure run
+     - The run's ready shaping and the testbench's driver wake on the same
+       clock edge and draw from one noise sequence, so the order is the
+       simulator's: the team's simulator and Verilator give different
+       backpressure figures (134 and 138 skid beats), both passing. Moving
+       the shaping off the rising edge would remove it; the testbench is
+       locked, so the change is listed and not made.
+   * - earlier items
+     - Mutant survivors 4 and 113, metal density at the chip top, the DR-30
+       scrub bubble, the kit's extra DRC rules outside ``make signoff``, the
+       115 MHz grade's 1.0 settings and the 125 MHz ECO's frozen exceptions
+       stay as in release 1.1.
 
 Release 1.1
 ===========

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 R27 Release 1.2: all six levels, two parts
-=========================================
+==========================================
 
 ``make signoff`` of commit 340c1ef, each part from its own clean clone beside
 the project, so that the sign-off command found the lock and compared it
@@ -29,8 +29,9 @@ two extra-rule DRC runs. The second
 part started when the first had finished its sign-off runs and was writing
 hand-off sets. While it ran, the extra-rule DRC of the compact layouts (run
 R28) was started once, took the memory in use to 39 GB with 7 GB left, and
-was stopped after about 15 minutes to protect the release run; it ran again after
-the second part's sign-off runs had ended.
+was stopped after about 15 minutes to protect the release run. It was started
+again after the second part's sign-off runs had ended, and that start was lost
+unfinished when the machine stopped; run R28 below is a third start.
 
 Verdicts
 ========
@@ -114,3 +115,30 @@ the head bank's port B, where release 1.0's ends in the head write queue
 inside lane 2's compare logic at the fast corner (+0.112 ns). Global routing
 overflow is in record "R22 to R26 The compact outline: 65% to 63%". The
 report lines are in record "R27 sign-off excerpts".
+
+R28: the kit's extra DRC rules on the compact layouts
+=====================================================
+
+R28 ran ``make -j2 drc-extra GRADE=compact DRC_CORES=3`` in the project's own
+tree at commit bb28e14, whose flow files are those of commit 340c1ef, from an
+empty build folder. The tree rebuilt both compact layouts first and gave R27's
+DEF files again (MD5 430fdcdd base, 4832c527 ECO). Each level then ran
+``signoff run --only drc`` with a copy of its configuration that sets
+``extra_rules = true``, the two side by side on three cores each::
+
+  base:  PASS  drc          3 of 3 items passed, 5338 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+         gds/wires: 0 shapes of the database are missing from the GDS
+         gds/cells: 0 cells differ between the GDS and the database
+         deck: ran 862 KLayout rules
+  ECO:   PASS  drc          3 of 3 items passed, 5211 s
+         gds/wires: 0 shapes of the database are missing from the GDS
+         gds/cells: 0 cells differ between the GDS and the database
+         deck: ran 862 KLayout rules
+
+Both compact layouts have 0 markers in 862 rules, as the 115 MHz layouts had
+in run R14 and the 125 MHz layouts in run R21. The slowest part of the deck
+took 59 minutes and 4.0 GB on each layout. Density is not checked here, as in
+R14 and R21: the block has no metal fill and the chip top checks density.
+

@@ -303,6 +303,15 @@ layout, has a record of its own.
      - 0
      - 0 (main rules, all six)
      - DEF files of R13, R18, R19 and R26; compact die 3,439,068 um2, final utilization 70.3%
+   * - R28
+     - the kit's extra DRC rules on both compact layouts (``make -j2 drc-extra GRADE=compact``)
+     - GDS, DRC with the extra rules
+     - as R27
+     - 
+     - 
+     - 0
+     - 0 in 862 rules, both compact layouts
+     - same DEF files as R27 (430fdcdd, 4832c527)
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
