@@ -25,9 +25,9 @@ and 115 MHz pairs, then the 125 MHz pair). No level is signed off: every one
 ended SIGNOFF OPEN, with every check passed but the goals below, and every own
 check passed. The released levels rebuilt to their release 1.1 DEF files and
 figures. The kit's extra DRC rules found 0 markers on every layout (runs
-R14, R21 and R28). CI (`.ci/run`) passed from a clean clone of 340c1ef with an empty
-HOME in 13 min 5 s. Commits after 340c1ef change documents, records and
-`runs/signoff.csv` only. Open, with their causes in the Kerry-CE Release
+R14, R21 and R28). CI (`.ci/run`) passed from clean clones with an empty HOME, of 340c1ef in
+13 min 5 s and of e1cb6a8 in 24 min 20 s. Commits after 340c1ef change
+documents, records and `runs/signoff.csv` only. Open, with their causes in the Kerry-CE Release
 Notes:
 
 - the compact die area goal of 3,340,000 um2: the outline is 63%, a die of
