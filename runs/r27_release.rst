@@ -139,6 +139,6 @@ DEF files again (MD5 430fdcdd base, 4832c527 ECO). Each level then ran
 
 Both compact layouts have 0 markers in 862 rules, as the 115 MHz layouts had
 in run R14 and the 125 MHz layouts in run R21. The slowest part of the deck
-took 59 minutes and 4.0 GB on each layout. Density is not checked here, as in
+took 57 to 59 minutes and 4.0 GB on each layout. Density is not checked here, as in
 R14 and R21: the block has no metal fill and the chip top checks density.
 

@@ -78,8 +78,9 @@ Notes:
 Figures are from run R27 (clean clones of commit 340c1ef) unless a cell
 names another run; the 115 MHz and 125 MHz figures equal those of R20 on the
 same DEF files. Extra DRC rules: R14 (115 MHz, commit 7964d68), R21
-(125 MHz) and R28 (compact), each on the DEF files that R27 rebuilt. The
-latency probe's figures are R15's on the same RTL. Clock figures are the
+(125 MHz, commit d48a229) and R28 (compact, commit bb28e14, whose flow files
+are 340c1ef's), each on the DEF files that R27 rebuilt. The latency probe's
+figures are R15's (commit c9a9df3) on the same RTL. Clock figures are the
 project's clock check on sign-off's corner RC.
 
 ## Building and testing
