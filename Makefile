@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-grades function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco
+.PHONY: ci ci-grades function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
 
 # Every target works on one pair of levels, GRADE=115 (the default), GRADE=125
 # or GRADE=compact; CI and the whole sign-off take every pair.
@@ -17,11 +17,14 @@ ci: function eco-function latency_probe flow-ci early equivalence ci-grades
 
 # The other speed grades run the same RTL and testbench at their own period; CI
 # leaves their mutants, which count cycles alike, to the whole sign-off. The
-# compact outline has the 115 MHz grade's design description, so CI checks its
-# limits and places it, with the floorplan check and the early sign-off.
+# compact outline and the spare revision have the 115 MHz grade's design
+# description, so CI checks their limits and places them, with the floorplan
+# check and the early sign-off.
+LAYOUT_GRADES := compact spare
+
 ci-grades:
-	$(foreach grade,$(filter-out $(GRADE) compact,$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) FUNCTION_CHECKS=lock,design,bench,coverage &&) true
-	$(MAKE) function eco-function flow-ci early GRADE=compact FUNCTION_CHECKS=lock,design
+	$(foreach grade,$(filter-out $(GRADE) $(LAYOUT_GRADES),$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) FUNCTION_CHECKS=lock,design,bench,coverage &&) true
+	$(foreach grade,$(LAYOUT_GRADES),$(MAKE) function eco-function flow-ci early GRADE=$(grade) FUNCTION_CHECKS=lock,design &&) true
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -88,6 +91,21 @@ drc-extra-base: finish $(GRADE_DESIGN)
 
 drc-extra-eco: eco
 	$(call drc_extra,$(ECO_CONFIG),$(LEVEL)_eco)
+
+# The ECO's final netlist against the synthesis of the unpatched RTL: the
+# sign-off command's equivalence check, on a copy of the ECO configuration that
+# names the base revision's synthesized netlist, must find them unequal. The
+# target passes only on a FAIL of that check with a failed item, not on a check
+# that could not run.
+eco-unequal: eco $(GRADE_DESIGN)
+	@mkdir -p build/eco_unequal/$(LEVEL)
+	sed 's#^synth = .*#synth = "$(BASE_NETLIST)"#' $(ECO_CONFIG) > build/eco_unequal/$(LEVEL)/$(notdir $(ECO_CONFIG))
+	grep -qx 'synth = "$(BASE_NETLIST)"' build/eco_unequal/$(LEVEL)/$(notdir $(ECO_CONFIG))
+	! signoff run build/eco_unequal/$(LEVEL)/$(notdir $(ECO_CONFIG)) --only equiv --out build/signoff/eco_unequal_$(LEVEL) -j $(SIGNOFF_CORES)
+	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["equiv"]; \
+	  failed = [item["name"] for item in check["items"] if item["status"] == "FAIL"]; \
+	  print("equiv:", check["status"], "failed items:", failed); sys.exit(0 if check["status"] == "FAIL" and failed else 1)' \
+	  build/signoff/eco_unequal_$(LEVEL)/report.json
 
 include tools/latency_probe.mk
 include tests/latency_probe.mk

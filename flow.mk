@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/eco_map.mk
 
 # The base revision builds in BASE_BUILD. The ECO revision's layout comes from
 # the ECO stage alone, so a call with FLOW_BUILD=$(ECO_BUILD) (the ECO's checks
@@ -33,7 +34,7 @@ export MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,lef,$(mas
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FINAL_DIR := $(FLOW_BUILD)/final
 
-.PHONY: synth floorplan power global_place place cts route finish handoff picture readme-picture check_floorplan check_placed flow-ci flow-clean
+.PHONY: synth floorplan power global_place place cts route finish handoff picture readme-picture spare-picture check_floorplan check_placed flow-ci flow-clean
 .PHONY: FORCE
 
 # A stage reruns when the hash of its inputs changes, not their dates: each
@@ -75,7 +76,7 @@ endef
 ifneq ($(FLOW_BUILD),$(ECO_BUILD))
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call layout_stage,power,flow/power.tcl,$(FLOW_BUILD)/floorplan.odb,$(FLOW_BUILD)/floorplan.odb))
-$(eval $(call layout_stage,global_place,flow/global_place.tcl flow/scan.tcl flow/reports.tcl,$(FLOW_BUILD)/power.odb,$(FLOW_BUILD)/power.odb))
+$(eval $(call layout_stage,global_place,flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/reports.tcl,$(FLOW_BUILD)/power.odb,$(FLOW_BUILD)/power.odb))
 $(eval $(call layout_stage,place,flow/place.tcl flow/reports.tcl,$(FLOW_BUILD)/global_place.odb,$(FLOW_BUILD)/global_place.odb))
 $(eval $(call layout_stage,cts,flow/clock.tcl flow/reports.tcl,$(FLOW_BUILD)/place.odb,$(FLOW_BUILD)/place.odb))
 $(eval $(call layout_stage,route,flow/route.tcl flow/reports.tcl,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/cts.odb))
@@ -223,12 +224,46 @@ $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
 	$(RUN_ECO_EDITS) > $(ECO_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(ECO_BUILD)/logs/edits.log; false)
 	@grep -E '^eco:' $(ECO_BUILD)/logs/edits.log
 
-$(ECO_BUILD)/finish.inputs: FORCE $(ECO_BUILD)/edits.tcl $(BASE_BUILD)/finish.odb
-	$(call inputs_hash,$(FLOW_SCRIPTS) flow/eco.tcl flow/scan.tcl flow/reports.tcl $(FLOW_SDC) $(ECO_BUILD)/edits.tcl $(BASE_BUILD)/finish.odb,eco)
+# A grade whose settings make its ECO a metal-only change (eco_metal_only 1, with
+# spare clusters in the base layout) maps the new logic onto the spare types,
+# and its ECO stage wires spares in place of placing cells.
+ECO_METAL_ONLY := $(if $(GRADE_SETTINGS),$(shell grep -c '^set eco_metal_only 1$$' $(GRADE_SETTINGS)),0)
+ifeq ($(ECO_METAL_ONLY),1)
+ECO_STAGE_SCRIPTS := flow/eco_metal.tcl flow/scan.tcl flow/spares.tcl flow/reports.tcl
+ECO_STAGE_EDITS := $(ECO_BUILD)/edits_spare.tcl
+
+$(ECO_BUILD)/patch.v: $(ECO_BUILD)/edits.tcl scripts/eco_patch.py scripts/eco_trust.py
+	python3 scripts/eco_patch.py cone $(firstword $(SLOW_LIBS)) $< $@
+
+$(ECO_BUILD)/patch_mapped.v: $(ECO_BUILD)/patch.v $(ECO_MAP_SCRIPT) $(FLOW_SCRIPTS)
+	ECO_PATCH_RTL=$< ECO_PATCH_NETLIST=$@ $(RUN_ECO_MAP) > $(ECO_BUILD)/logs/eco_map.log 2>&1 || \
+	  (rm -f $@; tail -20 $(ECO_BUILD)/logs/eco_map.log; false)
+
+$(ECO_STAGE_EDITS): $(ECO_BUILD)/patch_mapped.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py spares $(firstword $(SLOW_LIBS)) $(ECO_BUILD)/edits.tcl $(ECO_BUILD)/patch.v $< --out $@
+
+# The stage's check of each new register's spare flop, seen to fail (design review
+# DR-33): offered the reg_clk spare flops alone, the stage must stop before routing
+# with the check's miss on the clock root.
+ECO_FLOP_TEST := $(GRADE_DIR)/eco_flop_check
+.PHONY: eco-flop-check-test
+eco-flop-check-test: $(ECO_STAGE_EDITS) $(BASE_BUILD)/finish.odb
+	@mkdir -p $(ECO_FLOP_TEST)/logs
+	! INPUT_DB=$(BASE_BUILD)/finish.odb ECO_BUILD=$(ECO_FLOP_TEST) ECO_EDITS=$(ECO_STAGE_EDITS) SDC_FILE=$(FLOW_SDC) \
+	  ECO_UNCHECKED_FLOP_CLOCK=reg_clk $(RUN_PNR) $(firstword $(ECO_STAGE_SCRIPTS)) > $(ECO_FLOP_TEST)/logs/eco.log 2>&1
+	grep -E '^eco: MISS .*CLK root' $(ECO_FLOP_TEST)/logs/eco.log
+	! grep -q 'nets routed again' $(ECO_FLOP_TEST)/logs/eco.log
+else
+ECO_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl
+ECO_STAGE_EDITS := $(ECO_BUILD)/edits.tcl
+endif
+
+$(ECO_BUILD)/finish.inputs: FORCE $(ECO_STAGE_EDITS) $(BASE_BUILD)/finish.odb
+	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_STAGE_SCRIPTS) $(FLOW_SDC) $(ECO_STAGE_EDITS) $(BASE_BUILD)/finish.odb,eco)
 
 $(ECO_BUILD)/finish.odb: $(ECO_BUILD)/finish.inputs
-	INPUT_DB=$(BASE_BUILD)/finish.odb ECO_BUILD=$(ECO_BUILD) SDC_FILE=$(FLOW_SDC) \
-	$(RUN_PNR) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; false)
+	INPUT_DB=$(BASE_BUILD)/finish.odb ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_STAGE_EDITS) SDC_FILE=$(FLOW_SDC) \
+	$(RUN_PNR) $(firstword $(ECO_STAGE_SCRIPTS)) > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; false)
 	@grep -E '^eco' $(ECO_BUILD)/logs/eco.log
 
 $(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_BUILD)/finish.odb $(BASE_BUILD)/sg13g2.lyt
@@ -254,6 +289,13 @@ picture: $(FLOW_BUILD)/place.png $(FINAL_DIR)/$(DESIGN_TOP).png
 # the README's picture, scaled down to a small palette image
 readme-picture: $(FINAL_DIR)/$(DESIGN_TOP).png
 	convert $< -resize 800x -colors 256 PNG8:doc/images/$(LEVEL)_layout.png
+
+# the spare revision's picture with its clusters marked, core_clk clusters
+# yellow and reg_clk clusters cyan
+spare-picture: $(FINAL_DIR)/$(DESIGN_TOP).png scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(FINAL_DIR)/$(DESIGN_TOP).def $< $(FLOW_BUILD)/spares.png \
+	  --reg-clock-clusters "$$(grep -E '^spares: spare_[0-9]+ reg_port reg_clk' $(FLOW_BUILD)/logs/global_place.log | cut -d' ' -f2)"
+	convert $(FLOW_BUILD)/spares.png -resize 800x -colors 256 PNG8:doc/images/$(LEVEL)_layout.png
 
 # unconstrained endpoints, macro legality and supply connections after global placement
 check_placed: $(FLOW_BUILD)/global_place.odb

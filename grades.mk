@@ -2,9 +2,10 @@
 # revision and the ECO revision, with their own sign-off configurations and
 # build folders, and the same RTL and flow. GRADE selects one: 115 and 125 are
 # the speed grades on release 1.0's outline, compact the 115 MHz grade on the
-# compact outline. The core period is the level's: make reads it from the base
+# compact outline, spare the 115 MHz grade on release 1.0's outline with spare
+# cells, whose ECO revision is a metal-only change. The core period is the level's: make reads it from the base
 # configuration's modes and hands it to every tool that reads the SDC.
-GRADES := 115 125 compact
+GRADES := 115 125 compact spare
 GRADE ?= 115
 ifeq ($(GRADE),115)
 LEVEL := kerry_ce
@@ -17,6 +18,10 @@ GRADE_DESIGN := $(GRADE_DIR)/design.json
 else ifeq ($(GRADE),compact)
 LEVEL := kerry_ce_compact
 GRADE_DIR := build/compact
+GRADE_DESIGN := design.json
+else ifeq ($(GRADE),spare)
+LEVEL := kerry_ce_spare
+GRADE_DIR := build/spare
 GRADE_DESIGN := design.json
 else
 $(error GRADE is one of $(GRADES), not $(GRADE))

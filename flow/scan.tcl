@@ -22,6 +22,17 @@ proc output_net {inst} {
   return $net
 }
 
+# the net on a cell's pin, made under the given name where the pin has none
+proc pin_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
 # the tie cell or buffer that drove a scan output goes once nothing reads it
 proc remove_unread_net {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {

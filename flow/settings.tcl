@@ -121,6 +121,12 @@ set corner_cap_scale {}
 set eco_repair_design 0
 set eco_max_transition {}
 
+# spare cell clusters (flow/spares.tcl): none here, and the ECO stage may place
+# new cells; a grade with spares sets spare_cluster and the rest of their
+# settings, and may make its ECO a metal-only change
+set spare_cluster {}
+set eco_metal_only 0
+
 # scan
 set scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1

@@ -472,6 +472,104 @@ if {$chains != $scan_chains} {
   pass "$chains scan chains, every flop on one"
 }
 
+# Spare clusters, where the grade has them (Kerry-CE Specification, Spare
+# cells): every cluster holds its full content, and every cell of the chain
+# street and of the units that a change is expected to touch has a cluster
+# within the reach, counted from the cluster's centre to the cell's.
+if {[dict size $spare_cluster] > 0} {
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_(.+)_\d+$} [$inst getName] -> cluster type]} {
+      dict lappend clusters $cluster $inst
+    }
+  }
+  set want [dict create]
+  dict for {master count} $spare_cluster {
+    dict incr want $master $count
+  }
+  dict incr want $spare_flop
+  dict incr want $spare_diode $spare_diodes
+  set centres {}
+  set partial 0
+  dict for {cluster insts} $clusters {
+    set have [dict create]
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      # repair may size the free spare flop up
+      if {[string match [string range $spare_flop 0 end-1]* $master]} {
+        set master $spare_flop
+      }
+      dict incr have $master
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    dict for {master count} $want {
+      if {![dict exists $have $master] || [dict get $have $master] < $count} {
+        miss "spare cluster $cluster lacks $master"
+        incr partial
+      }
+    }
+    lappend centres [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+  }
+  if {[dict size $clusters] == 0} {
+    miss "no spare clusters, though the grade gives spare_cluster"
+  } elseif {$partial == 0} {
+    pass "[dict size $clusters] spare clusters, each full"
+  }
+  set reach [expr {$spare_reach * $dbu}]
+  set worst 0.0
+  set worst_cell ""
+  set far 0
+  set counted 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [string map {\\ ""} [$inst getName]]
+    set dense [expr {[$box yMin] >= $street_bottom && [$box yMax] <= $street_top}]
+    foreach unit $spare_dense_units {
+      if {[string match $unit.* $name]} {
+        set dense 1
+      }
+    }
+    if {!$dense} {
+      continue
+    }
+    incr counted
+    set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest {}
+    foreach centre $centres {
+      set distance [expr {hypot([lindex $centre 0] - $cx, [lindex $centre 1] - $cy)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq {}} {
+      break
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+    }
+    if {$nearest > $reach} {
+      incr far
+    }
+  }
+  set text [format "%d of %d cells of the street and of %s beyond %.0f um of a spare cluster, farthest %.1f um (%s)" \
+    $far $counted $spare_dense_units $spare_reach [um $worst] $worst_cell]
+  if {$far > 0 || $counted == 0 || [llength $centres] == 0} {
+    miss $text
+  } else {
+    pass $text
+  }
+}
+
 # routing layers
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5}
 lassign [split $signal_layers -] bottom top
