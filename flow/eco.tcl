@@ -32,13 +32,7 @@ proc driver_net {kind args} {
   if {$inst eq "NULL"} {
     error "eco: no cell $inst_name"
   }
-  set iterm [$inst findITerm $pin_name]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "eco_[string map {\\ "" . _ \[ _ \] _ $ _} $inst_name]_$pin_name"]
-    $iterm connect $net
-  }
-  return $net
+  return [pin_net $inst $pin_name "eco_[string map {\\ "" . _ \[ _ \] _ $ _} $inst_name]_$pin_name"]
 }
 
 # nets whose wires are routed again
