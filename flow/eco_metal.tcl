@@ -486,20 +486,33 @@ detailed_route -bridge_antennas -output_drc $eco_dir/eco_drc.rpt
 
 # Antenna violations left by the bridges: the nearest free spare diode joins the
 # net, and the net is routed again, for up to three rounds.
+# The report lists a net as 'Net: NAME' with its pins and layers below; a net
+# whose lines say VIOLATED is in violation, and where no line says so, the
+# report holds the violating nets alone.
 proc antenna_nets {report} {
-  set nets {}
+  set listed {}
+  set violated {}
+  set net ""
   set count [check_antennas -report_file $report]
   set handle [open $report]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
-      lappend nets $name
+    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net]} {
+      lappend listed $net
+    } elseif {$net ne "" && [string match -nocase *violated* $line]} {
+      lappend violated $net
     }
   }
   close $handle
-  if {$count > 0 && [llength $nets] == 0} {
+  if {$count == 0} {
+    return {}
+  }
+  if {[llength $violated] == 0} {
+    set violated $listed
+  }
+  if {[llength $violated] == 0} {
     error "eco: $count antenna violations, but no net read from $report"
   }
-  return [lsort -unique $nets]
+  return [lsort -unique $violated]
 }
 set diodes_used {}
 for {set round 1} {$round <= 3} {incr round} {
