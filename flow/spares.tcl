@@ -407,6 +407,8 @@ proc place_spare_clusters {} {
     puts [format "spares: %s %s %s at %.1f %.1f um in the %s, %d cells" $name $kind $clock \
       [spare_um $sx] [spare_um $sy] $region [llength $cells]]
   }
+  # the spares' supply pins, by the grid's global connections
+  global_connect
   puts [format "spares: %d clusters, %d cells, %.0f um2" [llength $points] $added $area]
   puts "spares: clusters by region $per_region"
 
