@@ -103,8 +103,8 @@ eco-unequal: eco $(GRADE_DESIGN)
 	grep -qx 'synth = "$(BASE_NETLIST)"' build/eco_unequal/$(LEVEL)/$(notdir $(ECO_CONFIG))
 	! signoff run build/eco_unequal/$(LEVEL)/$(notdir $(ECO_CONFIG)) --only equiv --out build/signoff/eco_unequal_$(LEVEL) -j $(SIGNOFF_CORES)
 	python3 -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["equiv"]; \
-	  failed = [item["name"] for item in check["items"] if item["status"] == "FAIL"]; \
-	  print("equiv:", check["status"], "failed items:", failed); sys.exit(0 if check["status"] == "FAIL" and failed else 1)' \
+	  failed = [item["name"] + ": " + item["text"] for item in check["items"] if item["status"].lower() == "fail"]; \
+	  print("equiv:", check["status"], "failed items:", failed); sys.exit(0 if check["status"].lower() == "fail" and failed else 1)' \
 	  build/signoff/eco_unequal_$(LEVEL)/report.json
 
 include tools/latency_probe.mk

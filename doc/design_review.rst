@@ -8,7 +8,8 @@ review of the plan and DR-13 to DR-17 from the review of the changes that
 followed. DR-18 to DR-23 record where the Kerry-CE Specification departs from
 the plan, each with the case that made the plan's rule fail, and DR-24 comes
 from the latency derivation in the specification. DR-31 comes from the review
-of the compact outline plan. A finding stays open until
+of the compact outline plan, and DR-32 to DR-34 from the review of the
+metal-only ECO plan. A finding stays open until
 its covering test or run passes. Testbench runs are named by their plusarg.
 Every run named below passes on the RTL of the release that the README
 names; flow items name the run record in runs/.
@@ -301,3 +302,47 @@ names; flow items name the run record in runs/.
        65% and the compact outline is 63%.
      - floorplan check's street density on the compact placement (run R26),
        and the compact ECO level's sign-off (run R27)
+   * - DR-32
+     - Metal-only ECO: the kit's cumulative antenna ratio of 200 on Metal1 to
+       Metal5 allows only about 36 to 81 um2 of metal (about 170 to 390 um of
+       wire) on a spare's input, the ECO's nets run to spares up to about
+       100 um away, and the record reset bit's output runs from the register
+       block to the input unit, hundreds of um. Release 1.0 already needed the
+       router's diode repair, which places cells and so fails the frozen
+       placement and base-layer checks; clusters without diodes leave no cure.
+     - high
+     - Two antenna diodes with open pins in every cluster. The ECO stage routes
+       with the router's metal bridges alone, checks antennas after the
+       detailed route, and wires the nearest free spare diode to each net
+       still in violation, for up to three rounds; the router's diode repair
+       is not used (Kerry-CE Specification, Spare cells).
+     - the antenna and frozen checks of ``kerry_ce_spare_eco``, with the
+       diodes taken recorded (runs R29 and R30)
+   * - DR-33
+     - Metal-only ECO: the record reset flop's fan-in and fan-out lie beside
+       the register port, where clusters carry reg_clk flops, so a choice by
+       distance alone can take a reg_clk flop or one reset by the register
+       reset. The equivalence, crossing and function checks then fail, while
+       the frozen clock tree and the scan chains still pass.
+     - medium
+     - A new register takes a free spare flop only of its clock root and reset
+       net, both traced behind buffers; the ECO stage checks both again before
+       routing and stops on a miss. The clusters around the register block and
+       the core side of the register port carry core_clk flops; two clusters
+       among the register port's reg_clk flops carry reg_clk flops.
+     - the stage's check seen to fail when offered the reg_clk spare flops alone
+       (``make eco-flop-check-test GRADE=spare``, run R29), and the equivalence,
+       crossing and function checks of ``kerry_ce_spare_eco`` (run R30)
+   * - DR-34
+     - Spare cluster count and utilization: about 110 clusters cannot give
+       100 um coverage of the street (about 50 clusters) and a grid elsewhere,
+       and 1.5% of the cell area adds about 0.4 points of utilization, not 0.8.
+     - low
+     - Pitch and count are derived from the reach (Kerry-CE Specification,
+       Spare cells): 124 clusters of 17 cells, 0.0254 mm2, and a starting
+       utilization of 52.68% with the spares on the floorplan's cells. The
+       floorplan check measures the reach after placement and the street's
+       density.
+     - floorplan check on the ``kerry_ce_spare`` placement: street 55.0% dense,
+       every cell of the street and the three units within 99.4 um of a
+       cluster (runs R29 and R30)

@@ -227,3 +227,43 @@ The ECO's sign-off configuration is ``signoff/kerry_ce_eco.toml``. Its
 ``[frozen]`` table holds ports, pins, pin order, outline, placement and the
 clock tree to the base revision's routed layout, with the new flop as the only
 listed change to the clock tree.
+
+Metal-only revision
+===================
+
+The spare revision's ECO level, ``kerry_ce_spare_eco``, makes the same change
+on the routed base layout of ``kerry_ce_spare`` with spare cells and new wiring
+alone, so that it changes metal and via masks only (Kerry-CE Specification,
+Spare cells). Its sign-off configuration is ``signoff/kerry_ce_spare_eco.toml``,
+whose ``[frozen]`` table keeps ports, pins, pin order, outline, placement, the
+base layers with the fill and the clock tree, with no exception, and the
+grid's TopMetal1 and TopVia1 wiring.
+
+The stage (``flow/eco_metal.tcl``, ``make eco GRADE=spare``) starts from the
+same edits as the other ECO levels. ``scripts/eco_patch.py`` writes their new
+logic as one module of Liberty functions, whose inputs are the nets that the
+new logic reads from kept cells, ports and the new register, and whose outputs
+are the nets that kept cells and the new register read from it. Synthesis maps
+that module onto the spare types alone (``tools/eco_map.tcl``), and the mapped
+cells replace the new logic in the edits.
+
+Each mapped gate then takes a free spare of its type. The gate with the most
+placed neighbours goes first, to the spare with the least sum of distances to
+them, each distance to a kept cell weighted by that cell's pin slack before the
+change (1 at 2 ns or more, up to 10 at none), and of equal sums the least
+longest distance. A second pass takes every choice again with all neighbours
+placed. The new register takes a free spare flop only where the flop's clock
+pin and reset pin trace back, behind buffers alone, to the register's clock
+port and reset driver, and the stage checks every register's flop once more
+before routing and stops on a miss. The spare flop keeps its clock leaf and
+its place in its scan chain. A gate that reads an input port takes the port
+buffer's output, as the kept logic does.
+
+The spares' tie connections give way to the patch's nets, the pins that the
+edits move take their new drivers, and only the nets whose pins changed lose
+their wires and are routed again, with the router's antenna cure held to metal
+bridges. The antenna check then runs on the detailed route; a net still in
+violation takes the nearest free spare diode and is routed again, for up to
+three rounds. No timing or electrical repair runs, since it would place
+cells. At the end the stage counts the cells and their masters against the
+start and stops on any difference.

@@ -1249,6 +1249,10 @@ levels, a speed grade or the compact outline, which ``GRADE`` selects.
      - ``kerry_ce_compact``, ``kerry_ce_compact_eco``
      - ``signoff/kerry_ce_compact.toml``, ``signoff/kerry_ce_compact_eco.toml``
      - ``build/compact/flow``, ``build/compact/eco/flow``
+   * - spare
+     - ``kerry_ce_spare``, ``kerry_ce_spare_eco``
+     - ``signoff/kerry_ce_spare.toml``, ``signoff/kerry_ce_spare_eco.toml``
+     - ``build/spare/flow``, ``build/spare/eco/flow``
 
 The grade selects the sign-off configurations, whose modes give the core
 period to both SDCs (``CORE_PERIOD_NS``), the design description and the
@@ -1256,7 +1260,9 @@ flow's grade settings. The 125 MHz design description is written to
 ``build/grade_125/design.json`` with the core clock at 8.0 ns, and the
 125 MHz settings are in ``flow/grade_125.tcl``. The compact pair takes the
 115 MHz design description and adds its outline and closure settings in
-``flow/grade_compact.tcl`` (section Compact outline).
+``flow/grade_compact.tcl`` (section Compact outline). The spare pair takes the
+115 MHz design description and adds its spare clusters and the metal-only ECO
+in ``flow/grade_spare.tcl`` (section Spare revision).
 
 .. list-table:: Make targets
    :header-rows: 1
@@ -1268,7 +1274,7 @@ flow's grade settings. The 125 MHz design description is written to
      - the landing check below
    * - ``make signoff``
      - rebuilds both revisions of every pair in ``SIGNOFF_GRADES`` (all
-       three by default) from a clean checkout to GDS, runs the whole
+       four by default) from a clean checkout to GDS, runs the whole
        sign-off command on each level, runs the own checks on each layout and
        writes the hand-off sets
    * - ``make drc-extra``
@@ -1284,6 +1290,15 @@ flow's grade settings. The 125 MHz design description is written to
      - the count of cells per unit
    * - ``make picture``
      - pictures of the placement and of the routed block
+   * - ``make spare-picture GRADE=spare``
+     - the routed spare layout's picture with its clusters marked
+   * - ``make eco-flop-check-test GRADE=spare``
+     - the metal-only ECO offered the reg_clk spare flops alone, which must
+       stop at its check of the new register's clock root (design review
+       DR-33)
+   * - ``make eco-unequal GRADE=spare``
+     - the sign-off command's equivalence check of the ECO's netlist against
+       the unpatched RTL's synthesis, which must fail
 
 The own checks of ``make signoff`` are the floorplan and scan targets, the
 clock insertion delay and skew, scan shift through every chain, a four-state
@@ -1299,15 +1314,15 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
 - the sign-off command's function checks (lock, design, bench, coverage,
   mutants) on both 115 MHz revisions, the testbench and coverage on both
   125 MHz revisions, and the lock and design checks on both compact
-  revisions,
+  revisions and both spare revisions,
 - the latency probe over every testbench run, with its bounds on the beats in
   flight,
 - synthesis and the layout through legal placement, with the floorplan and
   scan check and the check for unconstrained endpoints, illegal macros and
   unconnected supplies,
 - the sign-off command's early constraint check on the placed DEF,
-- the compact outline through legal placement, with the same checks and the
-  early constraint check,
+- the compact outline and the spare revision through legal placement, with
+  the same checks and the early constraint check,
 - the equivalence proof of the placed netlist against the RTL.
 
 .. list-table:: Run times on the build machine

@@ -1185,6 +1185,143 @@ The 60% rule stands, so the outline gives way to 63%, where the street ends
 58.2% dense (run R26). The die is then 3.0% over the die area goal of
 3,340,000 um2, which stays open.
 
+Spare cells
+-----------
+
+The spare revision (levels ``kerry_ce_spare`` and ``kerry_ce_spare_eco``) is
+the 115 MHz grade on release 1.0's outline, core 2469.12 x 1644.30 um, with the
+same RTL, macros, pins, layers and grid, and clusters of spare cells in the base
+layout. Its ECO revision is the record reset change made from those spares and
+new wiring alone, so that a chip whose base-layer masks have gone to the fab can
+still take it on its metal and via masks. The flow creates the clusters after
+global placement, before scan stitching and the clock tree, and the detailed
+placement of the next stage legalizes them with every other cell.
+
+Each cluster holds the types that a patch is mapped onto, one scan flop, the
+tie cells for every input at the Liberty fanout limit of 8, and two antenna
+diodes with their pins open (design review DR-32). Gate inputs are tied low and
+outputs left open; gates, ties and tie nets are kept from repair. The flop is
+left free, so that the tree builder takes it as a sink and scan stitching puts
+it in a chain of its clock, and its reset pin is on the reset net that most
+flops of its clock carry in the register block (core_clk) or the register port
+(reg_clk).
+
+.. list-table:: Content of one cluster
+   :header-rows: 1
+   :widths: 30 10 15 45
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Use
+   * - ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``
+     - 1 each
+     - 47.17
+     - two-input logic
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+     - inversion, or an inverter pair as a repeater
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - select and enable logic, such as a register's hold path
+   * - ``sg13g2_a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 18.14
+     - and-or and or-and terms in one stage
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+     - repeater on a long new net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+     - a new register, already on a clock leaf and a scan chain
+   * - ``sg13g2_tielo``
+     - 3
+     - 21.77
+     - ties for the 23 inputs of the gates and the flop's data input
+   * - ``sg13g2_antennanp``
+     - 2
+     - 10.89
+     - diodes that a new net can take against the antenna rule
+   * - cluster
+     - 17
+     - 205.03
+     -
+
+The content follows from the two changes that the clusters serve. The
+Kerry-CE requirements estimate a change on the chain loop of about 60 to 120
+gates and two or three flops, beside the head and link banks, that is in the
+chain street. The street holds 60 lattice clusters and 6 more from the units'
+lattice, so 66 spares of each gate type, 132 inverters and 66 flops along its
+length: a 120-gate change whose logic falls on one type for up to half of its
+gates, as the and-or terms of a select can, still finds enough spares of that
+type, one within 100 um of every street cell, and takes the rest from the
+neighbouring clusters 123.5 um apart. The record reset change lands in the register block, the
+register port and the input unit; mapped onto the spare types by synthesis it
+takes 11 gates and one flop (run R29), within the clusters around those units.
+
+Pitch and count follow from the reach, 100 um from every cell of the chain
+street and of the register block, register port and input unit to the centre of
+a full cluster. The lattices are laid for 90 um, so that legalization can move
+a cluster by 10 um. Over the street, 381.25 um high, three rows of points at
+127.1 um leave a half-pitch of 63.6 um across, so that the points along it may
+stand 2 x (90^2 - 63.6^2)^0.5 = 127.5 um apart: 20 columns at 123.5 um, 60
+points. Each cell of the three units that no point reaches within 90 um adds
+the centre of its square on a lattice of 126.0 um (90 um x 2^0.5, less 1%), 20
+points. A grid of 250 um adds a point wherever no cluster lies within 125 um and
+a row lies within 125 um, 42 points over the rows, channels, corridors and the
+south band. Two more clusters stand among the register port's reg_clk flops,
+one at the centre of each half, and carry a reg_clk flop on the register reset,
+for a change to that logic (design review DR-33); every other cluster carries a
+core_clk flop on the core reset.
+
+.. list-table:: Spare clusters of the base revision (run R29, floorplan check and flow log)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Planned (architecture)
+     - Built
+   * - clusters
+     - about 150
+     - 124: street 66, compare channels 26, corridors 24, south band 6, other rows 2
+   * - cells
+     - about 2,400
+     - 2,108
+   * - area
+     - about 0.026 mm2
+     - 0.0254 mm2
+   * - starting utilization on the floorplan's cells, with the spares
+     - about 52.7%
+     - 52.68% (52.05% without)
+   * - chain street density after placement
+     - at most 60%
+     - 55.0% (53.8% in release 1.0, run R16)
+   * - farthest cell of the street and the three units from a cluster
+     - about 100 um
+     - 99.4 um, 0 of 41,160 cells beyond 100 um
+
+Counted as the flow counts after global placement, which also holds the
+buffers of the timing-driven placement, utilization rises from 53.82% to
+54.45%. The plan's about 150 clusters came from a street of about 50 and a
+coarse grid of about 100. The macros and their halos take half the core, so a
+250 um grid finds rows for only 42 points outside what the dense lattices
+already reach.
+
+The metal-only ECO maps the patch's new logic onto the spare types by
+synthesis, then gives each new gate a free spare of its type. The choice weighs
+the distance to each kept cell that the gate connects to by that cell's pin
+slack before the change (weight 1 at 2 ns or more, up to 10 at none), so that
+new gates on a path that is already short of time sit beside its kept cells;
+a second pass takes each choice again with all neighbours placed. A new
+register takes a free spare flop only of its clock root and reset net, behind
+buffers alone, and the stage checks both again before routing. Antenna
+violations are met by the router's metal bridges, or by wiring the nearest free
+spare diode; the router's own diode repair is not used.
+
 Power grid
 ==========
 
