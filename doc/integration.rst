@@ -1223,6 +1223,190 @@ The worst VDD point is a leaf buffer of the core clock tree at (356.1,
 575.1) um. Both rails stay far under the limit, and under the 0.144% of
 release 1.0's outline (VSS); the cause of the difference was not traced.
 
+Spare revision
+==============
+
+The spare revision (release 1.3) is the 115 MHz block on release 1.0's
+outline, with clusters of spare cells in its base layout, and its ECO revision
+makes the record reset change from those spares and new wiring alone, so that
+it changes metal and via masks only. Its levels are ``kerry_ce_spare`` and
+``kerry_ce_spare_eco`` (``make ... GRADE=spare``). RTL, SRAM macros, period,
+outline (core 2,469.12 x 1,644.30 um, die 4,149,580 um2), pins, layers, grid,
+SDCs and testbench are those of the 115 MHz grade, so every figure that these
+notes give without a level holds for the spare revision too unless this
+section gives another. The figures come from run R30 (commit 4f1fade).
+
+.. figure:: images/kerry_ce_spare_layout.png
+   :alt: Routed base layout of kerry_ce_spare with its spare clusters marked
+
+   Routed base layout of ``kerry_ce_spare`` (run R30), each spare cluster
+   marked at the centre of its cells: core_clk clusters yellow, reg_clk
+   clusters cyan (``make spare-picture GRADE=spare``).
+
+Where the clusters are
+----------------------
+
+The flow places 124 clusters of 17 cells (Kerry-CE Specification, Spare
+cells): a lattice of 20 x 3 over the chain street, a lattice of 126 um around
+the register block, the register port and the input unit, and a 250 um grid
+over the rest of the rows. Every cell of the street and of those three units
+lies within 100 um of a cluster's centre (99.4 um at most, the floorplan check
+on the placement). Two clusters beside the register port's reg_clk logic, at
+1,937.2, 22.7 um and 2,120.7, 26.5 um in the south band, carry their flop on
+``reg_clk`` and the register reset; all others carry it on ``core_clk`` and
+the core reset.
+
+.. list-table:: Spare clusters by region, each where the flow found its site (run R30)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region
+     - Clusters
+     - Spares of each gate type, inverters, flops, diodes
+   * - chain street
+     - 66
+     - 66, 132, 66, 132
+   * - compare channels
+     - 26
+     - 26, 52, 26, 52
+   * - corridors
+     - 24
+     - 24, 48, 24, 48
+   * - south band
+     - 6
+     - 6, 12, 6, 12
+   * - other rows
+     - 2
+     - 2, 4, 2, 4
+
+Each cluster holds one each of ``nand2_1``, ``nor2_1``, ``and2_1``,
+``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1`` and ``buf_4``,
+two ``inv_1``, one ``sdfrbpq_1``, three ``tielo`` and two ``antennanp``, all
+named ``spare_NNN_TYPE_K``. Gate inputs are tied low through the cluster's
+``tielo`` cells, outputs are open, and the diodes' pins are open. The spare
+flops are sinks of the clock tree and links of the scan chains like every
+other flop: their data input is tied low and their reset holds them at 0, so
+they shift a 0 through in functional mode and carry scan data in shift mode.
+Timing repair sized two of the free core_clk spare flops up to
+``sdfrbpq_2``.
+
+Timing, clocks and power
+------------------------
+
+.. list-table:: The spare revision against the 115 MHz grade, run R30
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``kerry_ce``
+     - ``kerry_ce_spare``
+     - ``kerry_ce_spare_eco``
+   * - setup / hold slack (ns)
+     - +0.264 / +0.124
+     - +0.304 / +0.122
+     - +0.282 / +0.122
+   * - core_clk sinks (clock check)
+     - 8,024
+     - 8,146
+     - 8,146
+   * - core_clk insertion delay, slow / fast (ns)
+     - 2.382 / 1.082
+     - 2.512 / 1.140
+     - 2.512 / 1.140
+   * - core_clk skew, slow / fast (ns)
+     - 0.422 / 0.192
+     - 0.460 / 0.221
+     - 0.460 / 0.221
+   * - power, mixed workload, typical corner
+     - 106.2 mW
+     - 107.4 mW
+     - 107.4 mW
+   * - static IR drop, worst rail
+     - 0.144%
+     - 0.140%
+     - 0.140%
+
+The 122 core_clk spare flops are sinks of the tree; the latest sink at the
+slow corner is a spare flop in the chain street. The reg_clk tree has 77
+sinks, two of them spare flops. The port budgets, pins and hand-off views are
+those of the 115 MHz grade; the hand-off sets are named
+``kerry_ce_spare_base`` and ``kerry_ce_spare_eco``.
+
+How a later change uses them
+----------------------------
+
+A functional change on the spare base is made as the record reset ECO was
+(Kerry-CE ECO Revision, Metal-only revision): its RTL patch is synthesized,
+the new logic is mapped by synthesis onto the spare types alone, and the ECO
+stage gives each new gate a free spare of its type, each new register a free
+spare flop of its clock root and reset net, and reroutes only the nets whose
+pins changed. A change to the register port's reg_clk logic takes one of the
+two reg_clk flops. A net that breaks the antenna rule after routing takes the
+nearest free spare diode. A change that needs a type that no cluster holds,
+or more spares of a type than remain within reach, cannot be made
+metal-only: its gates must be built from other types by hand, or the change
+needs new base layers. After the record reset ECO, 12 spares are taken and
+these remain free, counted by each cell's own region:
+
+.. list-table:: Spares free after the record reset ECO (run R30)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Free spares
+   * - chain street
+     - 924: all 66 clusters
+   * - compare channels
+     - 358: ``nand2_1`` 23, ``inv_1`` 51, ``a21oi_1`` 25, flops 25, the other
+       types 26 each, diodes 52
+   * - corridors
+     - 340: ``nand2_1`` 22, ``nor2_1`` 23, ``o21ai_1`` 23, ``inv_1`` 48,
+       flops 24, the other types 24 to 26, diodes 52
+   * - south band and other rows
+     - 102
+
+Masks that the record reset ECO changes
+---------------------------------------
+
+The record reset ECO changes wiring on Metal1 to Metal5 and vias on Via1 to
+Via4, where the rerouted nets run; Metal1 changes only where a new Via1 lands
+on a cell pin. Every cell keeps its master, place and orientation, the fill
+included, so the base layers (the front-end masks, contacts and the cells'
+own Metal1) are those of the spare base, and TopVia1 and TopMetal1, which only
+the grid uses, are unchanged (``scripts/eco_masks.py`` on the two DEF files,
+and the sign-off command's frozen check with base layers, TopMetal1 and TopVia1
+held). A chip that has sent the spare base's base-layer masks to the fab takes
+the ECO on the masks of Metal1 to Metal5 and Via1 to Via4.
+
+.. list-table:: Masks of the record reset ECO on the spare base (run R30)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layer
+     - Changed
+     - Pieces gone and new, nets
+   * - base layers (cells and fill)
+     - no
+     - 245,015 cells with the same masters, places and orientations
+   * - Metal1, Via1
+     - yes
+     - 36 gone, 47 new, on 33 nets (via landings)
+   * - Metal2
+     - yes
+     - 152 gone, 220 new, on 35 nets
+   * - Metal3, Via2
+     - yes
+     - 113 and 63 gone, 173 and 94 new, on 34 nets
+   * - Metal4, Via3
+     - yes
+     - 40 and 17 gone, 124 and 56 new, on 17 nets
+   * - Metal5, Via4
+     - yes
+     - 13 and 18 gone, 61 and 56 new, on 10 nets
+   * - TopVia1, TopMetal1
+     - no
+     - the grid's 17,922 vias and 98 straps as they were
+
 Building
 ========
 

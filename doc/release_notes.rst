@@ -2,6 +2,171 @@
 Kerry-CE Release Notes
 ======================
 
+Release 1.3
+===========
+
+Release 1.3 adds the spare revision of the 115 MHz block in both revisions,
+the levels ``kerry_ce_spare`` (base revision with spare cells) and
+``kerry_ce_spare_eco`` (the record reset ECO as a change of metal and via
+masks only), on the locked spare limits, which hold release 1.0's. RTL, SRAM
+macros, period, outline, pin edges, layers, SDCs, testbench and targets are
+release 1.0's. The base layout holds 124 clusters of spare cells, and the
+ECO maps its new logic onto them, wires them in, and places, moves, resizes
+and removes no cell. The released levels keep their layouts (the same DEF
+files).
+
+Changes
+-------
+
+.. list-table:: Changes in release 1.3
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Item
+     - Change
+     - Record
+   * - spare pair in make
+     - ``GRADE=spare`` selects the spare levels, their build folders
+       (``build/spare/``) and the settings in ``flow/grade_spare.tcl``, with
+       the 115 MHz design description. ``make signoff`` runs all four pairs;
+       ``make ci`` checks the spare levels' limits and places the spare base
+       with its floorplan check and early sign-off.
+     - commits ee09fea, 60f0df0
+   * - spare clusters
+     - ``flow/spares.tcl`` makes the clusters after global placement, before
+       scan stitching and the clock tree, at points found from the
+       floorplan's regions: a lattice over the chain street, one around the
+       register block, register port and input unit, a 250 um grid over the
+       rest, and two reg_clk clusters beside the register port. Each holds 11
+       gates, a scan flop, 3 ties and 2 diodes (Kerry-CE Specification, Spare
+       cells; design review DR-32 to DR-34).
+     - commit ee09fea, run R29
+   * - floorplan check
+     - On a layout with spares, the floorplan check asks every cluster to be
+       full and every cell of the street and of the three units to lie within
+       100 um of a cluster; it failed on the first lattice (2,477 cells up to
+       156 um away) and passes on the second (99.4 um).
+     - commit ee09fea, run R29
+   * - metal-only ECO
+     - ``flow/eco_metal.tcl``: the patch's new logic is mapped onto the spare
+       types by synthesis (``scripts/eco_patch.py``, ``tools/eco_map.tcl``);
+       each gate takes a free spare by slack-weighted distance, a new register
+       only a spare flop of its clock root and reset net, checked again
+       before routing; only touched nets are routed again, with the router's
+       antenna cure held to metal bridges and spare diodes for what remains.
+     - commits a39a52b, cdefcb1, aa0f12e, run R29
+   * - checks seen to fail
+     - ``make eco-flop-check-test GRADE=spare`` (the register offered reg_clk
+       spare flops stops before routing) and ``make eco-unequal GRADE=spare``
+       (the ECO's netlist against the unpatched RTL's synthesis fails
+       equivalence on 3 registers).
+     - run R29
+   * - masks and picture
+     - ``scripts/eco_masks.py`` lists the masks that an ECO changes from the
+       two DEF files; ``make spare-picture`` marks the clusters on the routed
+       picture.
+     - commit cdefcb1
+
+Results
+-------
+
+Run R30 built the 115 MHz and spare pairs from clean clones of commit
+4f1fade beside the project and judged them: all four levels ended SIGNOFF
+OPEN, with every check passed but the latency goal, and every own check
+passed. The first part, ``make -j2 signoff SIGNOFF_GRADES="spare 115"``, lost
+the spare base's sign-off to the kernel's out-of-memory killer while two
+extra-rule DRC runs of the spare layouts ran beside it; the spare pair was
+then built and judged in a clone of its own by the same steps by hand. The
+125 MHz and compact layouts were rebuilt to their R27 DEF files, but the
+sign-off command was not run on them again in this release.
+
+.. list-table:: Spare revision, run R30
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - kerry_ce_spare
+     - kerry_ce_spare_eco
+   * - spare clusters, cells
+     - 124 clusters, 2,108 cells, 25,423 um2
+     - 12 spares taken, 0 diodes
+   * - starting utilization, floorplan's cells
+     - 52.05% without, 52.68% with the spares
+     - frozen
+   * - chain street density, reach of the clusters
+     - 55.0% (53.8% in release 1.0); 99.4 um at most
+     - frozen
+   * - setup slack, slow corner, 5% OCV, 0.26 ns uncertainty
+     - +0.304 ns
+     - +0.282 ns
+   * - hold slack, every mode and corner
+     - +0.122 ns
+     - +0.122 ns
+   * - core_clk sinks, insertion slow / fast, skew slow / fast
+     - 8,146; 2.512 / 1.140 ns; 0.460 / 0.221 ns
+     - the same
+   * - static IR drop, worst rail
+     - 0.140% (VSS, 1.67 mV)
+     - 0.140%
+   * - power, mixed workload, typical corner
+     - 107.4 mW (106.2 mW in release 1.0)
+     - 107.4 mW
+   * - DRC (main rules), LVS, antennas
+     - 0 markers, LVS passed, 0 nets
+     - 0 markers, LVS passed, 0 nets
+   * - ECO disturbance
+     -
+     - 0 added, 0 removed, 0 moved, 0 resized, 36 nets rerouted, frozen 9 of 9
+       with base layers, TopMetal1 and TopVia1 held and no exception
+   * - masks changed by the ECO
+     -
+     - Metal1 to Metal5, Via1 to Via4; base layers, TopVia1 and TopMetal1
+       unchanged
+   * - goals
+     - latency 21 cycles (open)
+     - latency 21 cycles (open)
+
+The ECO's netlist is proved equal to the resynthesized patched RTL (the
+sign-off command's equiv and eqcheck) and unequal to the unpatched RTL's
+synthesis on 3 registers (run R29). The sign-off excerpts are in runs/
+(record "R30 sign-off excerpts").
+
+Open items
+----------
+
+.. list-table:: Open items of release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Cause and state
+   * - extra DRC rules on the spare layouts
+     - Both runs were stopped in their extra-rule part to make memory for the
+       spare sign-off runs; the parts that ended had no marker, but no
+       verdict was written, so the rules are not judged on these layouts
+       (run R30).
+   * - sign-off of the 125 MHz and compact levels in release 1.3
+     - Not run again, for lack of time in the session after the memory stop;
+       their layouts rebuilt to the same DEF files, and their verdicts are
+       R27's.
+   * - cluster count
+     - 124 clusters against the plan's about 150: the macros and their halos
+       leave rows for only 42 points of the 250 um grid outside what the dense
+       lattices reach (Kerry-CE Specification, Spare cells).
+   * - repeaters and diodes in the metal-only ECO
+     - The record reset ECO needed neither a repeater nor a diode, so the
+       diode path of the stage has not run on a real violation; the stage
+       inserts no repeater of its own and stops only on the checks above.
+   * - latency goal
+     - Open at all eight levels, as in release 1.2 (design review DR-24).
+   * - earlier items
+     - The compact die area goal, the compact corridor weights, the
+       testbench race in the backpressure run, mutant survivors 4 and 113,
+       metal density at the chip top, the DR-30 scrub bubble, the kit's extra
+       DRC rules outside ``make signoff``, the 115 MHz grade's 1.0 settings
+       and the 125 MHz ECO's frozen exceptions stay as in release 1.2.
+
+
 Release 1.2
 ===========
 

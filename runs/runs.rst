@@ -7,7 +7,8 @@ figures from the flow are the router's own estimates at the slow corner with
 5% derate and 0.26 ns of setup uncertainty; sign-off figures come from the
 sign-off command on extracted parasitics. Cell counts are those of synthesis,
 buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one, and so do R17 to R19 and R22 to R26).
-R27 and R28 have one record, with R27's sign-off excerpts beside it.
+R27 and R28 have one record, with R27's sign-off excerpts beside it, and so
+do R30 and its excerpts; R29 has its own record.
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -312,6 +313,24 @@ layout, has a record of its own.
      - 0
      - 0 in 862 rules, both compact layouts
      - same DEF files as R27 (430fdcdd, 4832c527)
+   * - R29
+     - the spare revision and its metal-only ECO, development: cluster lattices laid for 100 um (reach missed) and 90 um, ECO spare choice by distance, with a second pass, and by slack-weighted distance
+     - GDS, sign-off of the base, sign-off groups of the ECO, checks seen to fail
+     - -0.219, -2.265, then +0.735 and +0.604 (ECO, flow); base sign-off +0.304
+     - 0
+     - +0.125 (flow); base sign-off +0.122
+     - 0
+     - 0 (main rules, base)
+     - 124 clusters, 2,108 spare cells, 25,423 um2; street 55.0%; reach 99.4 um; DEF MD5 db552dc6, ECO a9f63dbe
+   * - R30
+     - release 1.3 from clean clones of commit 4f1fade beside the project: the 115 MHz pair by ``make -j2 signoff``, the spare pair by the same steps by hand after a memory stop, the 125 MHz and compact layouts rebuilt
+     - GDS, SIGNOFF OPEN for the 115 MHz and spare pairs (latency goal), own checks passed; 125 MHz and compact not judged
+     - sign-off +0.264, ECO +0.263 (115 MHz); +0.304, ECO +0.282 (spare)
+     - 0
+     - sign-off +0.124 (115 MHz), +0.122 (spare)
+     - 0
+     - 0 (main rules); extra rules not finished on the spare layouts
+     - DEF files of R13, R18, R19, R26 and R29; ECO on spares: 0 added, removed, moved or resized, 36 nets, frozen 9 of 9
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1

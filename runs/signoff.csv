@@ -101,3 +101,37 @@ kerry_ce_eco,setup_slack_ns,0.263021
 kerry_ce_eco,synth_cells,72294
 kerry_ce_eco,timed_endpoints,41506
 kerry_ce_eco,wire_length_um,6.63295e+06
+kerry_ce_spare,bench_bytes_per_cycle,3.203
+kerry_ce_spare,bench_cycles,15825
+kerry_ce_spare,bench_latency_cycles,16
+kerry_ce_spare,bench_packer_latency_cycles,12
+kerry_ce_spare,cell_area_um2,1.35511e+06
+kerry_ce_spare,core_area_um2,4.05997e+06
+kerry_ce_spare,die_area_um2,4.14958e+06
+kerry_ce_spare,excepted_endpoints,8056
+kerry_ce_spare,exceptions,18
+kerry_ce_spare,hold_slack_ns,0.122369
+kerry_ce_spare,max_delays_ns,8.695
+kerry_ce_spare,period_ns,8.695
+kerry_ce_spare,power_mw,107.355
+kerry_ce_spare,setup_slack_ns,0.304466
+kerry_ce_spare,synth_cells,72760
+kerry_ce_spare,timed_endpoints,41996
+kerry_ce_spare,wire_length_um,6.68038e+06
+kerry_ce_spare_eco,bench_bytes_per_cycle,3.203
+kerry_ce_spare_eco,bench_cycles,15825
+kerry_ce_spare_eco,bench_latency_cycles,16
+kerry_ce_spare_eco,bench_packer_latency_cycles,12
+kerry_ce_spare_eco,cell_area_um2,1.35511e+06
+kerry_ce_spare_eco,core_area_um2,4.05997e+06
+kerry_ce_spare_eco,die_area_um2,4.14958e+06
+kerry_ce_spare_eco,excepted_endpoints,8056
+kerry_ce_spare_eco,exceptions,18
+kerry_ce_spare_eco,hold_slack_ns,0.122369
+kerry_ce_spare_eco,max_delays_ns,8.695
+kerry_ce_spare_eco,period_ns,8.695
+kerry_ce_spare_eco,power_mw,107.359
+kerry_ce_spare_eco,setup_slack_ns,0.282057
+kerry_ce_spare_eco,synth_cells,72294
+kerry_ce_spare_eco,timed_endpoints,41998
+kerry_ce_spare_eco,wire_length_um,6.68374e+06
