@@ -32,7 +32,9 @@ the latency goal, and every own check passed. The 125 MHz and compact pairs
 were rebuilt from a clean clone of the same commit to their release DEF files
 (the same MD5 as in R27), but the sign-off command was not run on them again
 in this release: their verdicts are R27's, on the same DEF files. CI
-(`.ci/run`) @@CI@@. Open, with their causes in the Kerry-CE Release Notes:
+(`.ci/run`) passed from a clean clone of 4f1fade with an empty HOME in 45 min
+56 s, with `SIGNOFF_CORES=4` beside the release's own runs; later commits change
+documents, records, the picture and `runs/signoff.csv` only. Open, with their causes in the Kerry-CE Release Notes:
 
 - the kit's extra DRC rules on the two spare layouts: both runs were stopped
   unfinished to make memory for the release's sign-off runs (run R30)
