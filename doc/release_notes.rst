@@ -127,7 +127,7 @@ sign-off command was not run on them again in this release.
      - latency 21 cycles (open)
 
 The ECO's netlist is proved equal to the resynthesized patched RTL (the
-sign-off command's equiv and eqcheck) and unequal to the unpatched RTL's
+sign-off command's equiv and the team's equivalence checker) and unequal to the unpatched RTL's
 synthesis on 3 registers (run R29). The sign-off excerpts are in runs/
 (record "R30 sign-off excerpts").
 

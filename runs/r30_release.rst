@@ -144,7 +144,7 @@ modes' slack at three corners. The own checks passed on both layouts: the
 floorplan check (street 55.0%, 124 full clusters, every street and unit cell
 within 99.4 um), the clock check, scan shift through all eight chains (1,160
 or 1,161 flops in each core_clk chain, 77 in the reg_clk chain), the
-four-state run and equivalence with eqcheck.
+four-state run and equivalence with the team's equivalence checker.
 
 The metal-only ECO
 ==================
