@@ -6,14 +6,31 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-grades function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
+.PHONY: ci ci-function ci-eco-function ci-layout ci-grade function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
 
 # Every target works on one pair of levels, GRADE=115 (the default), GRADE=125
 # or GRADE=compact; CI and the whole sign-off take every pair.
 
 # landing checks: function of both revisions of every grade, the latency probe with its
-# bounds on the beats in flight, flow through placement, early constraints, equivalence
-ci: function eco-function latency_probe flow-ci early equivalence ci-grades
+# bounds on the beats in flight, flow through placement, early constraints, equivalence.
+# The parts write folders of their own (each grade has its build folder, each sign-off
+# run its --out), so they run side by side; each part runs its steps one after another.
+CI_PARTS := ci-function ci-eco-function ci-layout $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
+
+ci:
+	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
+
+ci-function:
+	$(MAKE) -j1 function
+
+ci-eco-function:
+	$(MAKE) -j1 eco-function
+
+ci-layout:
+	$(MAKE) -j1 latency_probe flow-ci early equivalence
+
+ci-grade-%:
+	$(MAKE) -j1 ci-grade GRADE=$*
 
 # The other speed grades run the same RTL and testbench at their own period; CI
 # leaves their mutants, which count cycles alike, to the whole sign-off. The
@@ -22,9 +39,13 @@ ci: function eco-function latency_probe flow-ci early equivalence ci-grades
 # check and the early sign-off.
 LAYOUT_GRADES := compact spare
 
-ci-grades:
-	$(foreach grade,$(filter-out $(GRADE) $(LAYOUT_GRADES),$(GRADES)),$(MAKE) function eco-function GRADE=$(grade) FUNCTION_CHECKS=lock,design,bench,coverage &&) true
-	$(foreach grade,$(LAYOUT_GRADES),$(MAKE) function eco-function flow-ci early GRADE=$(grade) FUNCTION_CHECKS=lock,design &&) true
+ifneq ($(filter $(GRADE),$(LAYOUT_GRADES)),)
+ci-grade:
+	$(MAKE) function eco-function flow-ci early FUNCTION_CHECKS=lock,design
+else
+ci-grade:
+	$(MAKE) function eco-function FUNCTION_CHECKS=lock,design,bench,coverage
+endif
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 

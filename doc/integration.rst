@@ -1509,6 +1509,13 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
   the same checks and the early constraint check,
 - the equivalence proof of the placed netlist against the RTL.
 
+These run in six parts side by side: the 115 MHz base function checks, its
+ECO revision's function checks, the 115 MHz layout steps in the order above,
+and one part for each other grade. Each part runs its steps one after
+another and writes folders that no other part writes (each grade has its
+build folder, each sign-off run its own output folder); if a part fails,
+make waits for the others and ``make ci`` fails.
+
 .. list-table:: Run times on the build machine
    :header-rows: 1
    :widths: 52 18 30
@@ -1527,6 +1534,14 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
    * - the landing check of release 1.0.1, without the 125 MHz testbench
      - 13 min 22 s
      -
+   * - ``.ci/run`` from a clean clone of commit 86890cf, empty HOME, parts
+       one after another, beside two extra-rule DRC runs on one core each
+     - 36 min 29 s
+     - R31
+   * - ``.ci/run`` with the parts side by side, otherwise as above, nothing
+       else running
+     - 10 min 57 s
+     - R31
    * - ``make -j2 signoff SIGNOFF_CORES=7``, 115 MHz grade
      - 1 h 10 min
      - R20
