@@ -66,6 +66,13 @@ Changes
        two DEF files; ``make spare-picture`` marks the clusters on the routed
        picture.
      - commit cdefcb1
+   * - landing check in parts
+     - ``make ci`` runs its six parts side by side (the 115 MHz function
+       checks of each revision, the 115 MHz layout steps, and a part for each
+       other grade), each on folders of its own: 10 min 57 s from a clean
+       clone against 36 min 29 s one part after another. No check was added
+       or left out.
+     - commit 359bda3, run R31
 
 Results
 -------
@@ -77,8 +84,25 @@ passed. The first part, ``make -j2 signoff SIGNOFF_GRADES="spare 115"``, lost
 the spare base's sign-off to the kernel's out-of-memory killer while two
 extra-rule DRC runs of the spare layouts ran beside it; the spare pair was
 then built and judged in a clone of its own by the same steps by hand. The
-125 MHz and compact layouts were rebuilt to their R27 DEF files, but the
-sign-off command was not run on them again in this release.
+125 MHz and compact layouts were rebuilt there to their R27 DEF files.
+
+Run R31 judged those four levels in the same clean clones with ``make -j2
+signoff SIGNOFF_GRADES="125 compact"``: all four ended SIGNOFF OPEN on their
+goals alone (latency, and die area at the compact levels), with R27's
+figures, every own check passed and every hand-off timing check matched
+sign-off. It also ran the kit's extra DRC rules on both spare layouts
+(``make -j2 drc-extra GRADE=spare``): 0 markers in 862 rules on each. So all
+eight levels of release 1.3 are judged from clean clones of commit 4f1fade,
+in three parts (record "R31 Release 1.3, second part").
+
+The sign-off command's notes on closing, corrected after release 1.2, were
+read again against this flow. The block is flat, with no partition and no
+timing view of its own, and its SDCs create no generated clock, so the notes
+on timing views with several corners loaded and on divided clocks do not
+apply. The note on antennas at a hardened block's edge does not apply
+either: the SRAM macros are the kit's, and their LEF views carry antenna
+values, which the router's antenna check reads. The pending rows hold no
+item that blames the sign-off command, so none was tried again.
 
 .. list-table:: Spare revision, run R30
    :header-rows: 1
@@ -114,6 +138,9 @@ sign-off command was not run on them again in this release.
    * - DRC (main rules), LVS, antennas
      - 0 markers, LVS passed, 0 nets
      - 0 markers, LVS passed, 0 nets
+   * - DRC with the kit's extra rules (run R31)
+     - 0 markers in 862 rules
+     - 0 markers in 862 rules
    * - ECO disturbance
      -
      - 0 added, 0 removed, 0 moved, 0 resized, 36 nets rerouted, frozen 9 of 9
@@ -140,15 +167,6 @@ Open items
 
    * - Item
      - Cause and state
-   * - extra DRC rules on the spare layouts
-     - Both runs were stopped in their extra-rule part to make memory for the
-       spare sign-off runs; the parts that ended had no marker, but no
-       verdict was written, so the rules are not judged on these layouts
-       (run R30).
-   * - sign-off of the 125 MHz and compact levels in release 1.3
-     - Not run again, for lack of time in the session after the memory stop;
-       their layouts rebuilt to the same DEF files, and their verdicts are
-       R27's.
    * - cluster count
      - 124 clusters against the plan's about 150: the macros and their halos
        leave rows for only 42 points of the 250 um grid outside what the dense
@@ -281,6 +299,9 @@ of release 1.1 again and the figures of run R20.
    * - DRC (main rules), LVS, antennas
      - 0 markers, LVS passed, 0 nets
      - 0 markers, LVS passed, 0 nets
+   * - DRC with the kit's extra rules (run R31)
+     - 0 markers in 862 rules
+     - 0 markers in 862 rules
    * - DRC with the kit's extra rules (run R28)
      - 0 markers in 862 rules
      - 0 markers in 862 rules

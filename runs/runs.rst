@@ -8,7 +8,7 @@ figures from the flow are the router's own estimates at the slow corner with
 sign-off command on extracted parasitics. Cell counts are those of synthesis,
 buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one, and so do R17 to R19 and R22 to R26).
 R27 and R28 have one record, with R27's sign-off excerpts beside it, and so
-do R30 and its excerpts; R29 has its own record.
+do R30 and its excerpts, and R31 and its excerpts; R29 has its own record.
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -331,6 +331,15 @@ layout, has a record of its own.
      - 0
      - 0 (main rules); extra rules not finished on the spare layouts
      - DEF files of R13, R18, R19, R26 and R29; ECO on spares: 0 added, removed, moved or resized, 36 nets, frozen 9 of 9
+   * - R31
+     - release 1.3, second part, in the clean clones of commit 4f1fade: ``make -j2 signoff SIGNOFF_GRADES="125 compact"``, then ``make -j2 drc-extra GRADE=spare``
+     - GDS, SIGNOFF OPEN for the 125 MHz and compact pairs (latency goal; die area goal at the compact levels), own checks passed; DRC with the extra rules on both spare layouts
+     - sign-off +0.365, ECO +0.166 (125 MHz); +0.164, ECO +0.164 (compact)
+     - 0
+     - sign-off +0.110 (125 MHz), +0.112 and +0.111 (compact)
+     - 0
+     - 0 (main rules, the four levels); 0 in 862 rules, both spare layouts
+     - DEF files of R27 and R29, figures equal to R27's
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1

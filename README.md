@@ -22,24 +22,24 @@ Release Notes.
 The current state is release 1.3, which adds the spare revision of the
 115 MHz block (`kerry_ce_spare`, base layout with 124 spare clusters) and its
 record reset ECO as a change of metal and via masks only
-(`kerry_ce_spare_eco`), on release 1.0's outline. Run R30 built and judged
-the levels from clean clones of commit 4f1fade beside the project: the
-115 MHz pair with `make -j2 signoff SIGNOFF_GRADES="spare 115"`, in which the
-kernel stopped the spare pair's sign-off for memory, and the spare pair again
-from its own clean clone, with the same commands by hand (run R30 gives each
-command). Every judged level ended SIGNOFF OPEN, with every check passed but
-the latency goal, and every own check passed. The 125 MHz and compact pairs
-were rebuilt from a clean clone of the same commit to their release DEF files
-(the same MD5 as in R27), but the sign-off command was not run on them again
-in this release: their verdicts are R27's, on the same DEF files. CI
-(`.ci/run`) passed from a clean clone of 4f1fade with an empty HOME in 45 min
-56 s, with `SIGNOFF_CORES=4` beside the release's own runs; later commits change
-documents, records, the picture and `runs/signoff.csv` only. Open, with their causes in the Kerry-CE Release Notes:
+(`kerry_ce_spare_eco`), on release 1.0's outline. Release 1.3 was built
+and judged in two runs from clean clones of commit 4f1fade beside the
+project. Run R30 judged the 115 MHz pair with `make -j2 signoff
+SIGNOFF_GRADES="spare 115"`, in which the kernel stopped the spare pair's
+sign-off for memory, and the spare pair again from its own clean clone, with
+the same commands by hand (run R30 gives each command). Run R31 judged the
+125 MHz and compact pairs with `make -j2 signoff SIGNOFF_GRADES="125
+compact"`, on the layouts that R30 had rebuilt there to their release DEF
+files, and ran the kit's extra DRC rules on both spare layouts: 0 markers in
+862 rules on each. All eight levels ended SIGNOFF OPEN, with every check
+passed but their goals (latency, and die area at the compact levels), and
+every own check passed. CI (`.ci/run`), now in six parts side by side,
+passed from a clean clone with an empty HOME in 10 min 57 s (36 min 29 s
+with the parts one after another, run R31). No flow file changed after
+4f1fade: later commits change documents, records, the picture,
+`runs/signoff.csv` and the landing check's make target. Open, with their
+causes in the Kerry-CE Release Notes:
 
-- the kit's extra DRC rules on the two spare layouts: both runs were stopped
-  unfinished to make memory for the release's sign-off runs (run R30)
-- the sign-off command on the 125 MHz and compact levels in this release
-  (their R27 verdicts stand on the same DEF files)
 - the compact die area goal of 3,340,000 um2: the outline is 63%, a die of
   3,439,068 um2 (runs R22 to R26, a pending row in both compact levels)
 - the latency goal `bench_max_packer_latency_cycles` of at most 13, which
@@ -80,14 +80,14 @@ documents, records, the picture and `runs/signoff.csv` only. Open, with their ca
 | testbench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 mutants | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 | 12 of 12 runs, 98% lines, 96.6% branches, 29 of 30 and 19 of 20 |
 | netlist runs | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
 | DRC and LVS | clean, no waiver | 0 markers, LVS 12 of 12 | 0 markers, LVS 12 of 12 | 0 markers, LVS 12 of 12, the spare diodes' pins open | 0 markers, LVS 12 of 12, antennas 0 with no diode taken |
-| DRC with the kit's extra rules | clean | 0 markers, 862 rules (R14, the same DEF) | 0 markers, 862 rules (R14, the same DEF) | not run to its end (R30); open | not run to its end (R30); open |
+| DRC with the kit's extra rules | clean | 0 markers, 862 rules (R14, the same DEF) | 0 markers, 862 rules (R14, the same DEF) | 0 markers, 862 rules (R31) | 0 markers, 862 rules (R31) |
 | ECO disturbance | at most 200 existing cells moved, frozen macros, pins, grid and tree | | 0 moved, 0 removed, 13 added, 35 nets rerouted, frozen check 7 of 7 | | 0 added, 0 removed, 0 moved, 0 resized; 36 nets rerouted; frozen check 9 of 9 with base layers, TopMetal1 and TopVia1 held, no exception |
 | cells | about 73,000 (Kerry-CE Specification, Utilization and core size) | 72,760 synthesized, 68,693 logic cells | 72,294 synthesized, 68,919 logic cells | 72,760 synthesized, and 2,108 spare cells in 124 clusters | 72,294 synthesized; the patch on 11 spare gates and 1 spare flop |
 | power, mixed workload, typical corner | reported | 106.2 mW | 106.2 mW | 107.4 mW | 107.4 mW |
 | sign-off verdict | SIGNOFF PASS | OPEN, latency goal; 28 passed | OPEN, latency goal; 29 passed | OPEN, latency goal; 28 passed | OPEN, latency goal; 29 passed |
 
 Figures are from run R30 (clean clones of commit 4f1fade) unless a cell
-names another run; the 115 MHz figures equal those of R27 and R20 on the same
+names another run (R31 ran in the same clones); the 115 MHz figures equal those of R27 and R20 on the same
 DEF files. Extra DRC rules: R14 (commit 7964d68) on the DEF files that R30
 rebuilt. The latency probe's figures are R15's (commit c9a9df3) on the same
 RTL. Clock figures are the project's clock check on sign-off's corner RC.
@@ -97,13 +97,14 @@ runs (Kerry-CE Integration Notes, 125 MHz grade and Compact outline):
 
 | level | setup, hold (ns) | insertion, skew slow (ns) | IR drop | power | die | ECO disturbance | verdict |
 |---|---|---|---|---|---|---|---|
-| `kerry_ce_125` (8.0 ns) | +0.365, +0.110 | 2.451, 0.457 | 0.116% | 117.6 mW | 4,149,580 um2 | | OPEN, latency goal (R27) |
-| `kerry_ce_125_eco` | +0.166, +0.110 | 2.452, 0.457 | 0.116% | 117.7 mW | frozen | 0 moved, 5 removed (listed), 24 added, 61 nets, frozen 7 of 7 | OPEN, latency goal (R27) |
-| `kerry_ce_compact` | +0.164, +0.112 | 2.372, 0.517 | 0.092% | 108.8 mW | 3,439,068 um2, open against 3,340,000 | | OPEN, latency and die area goals (R27) |
-| `kerry_ce_compact_eco` | +0.164, +0.111 | 2.372, 0.514 | 0.092% | 108.8 mW | frozen | 0 moved, 0 removed, 14 added, 66 nets, frozen 7 of 7 | OPEN, latency and die area goals (R27) |
+| `kerry_ce_125` (8.0 ns) | +0.365, +0.110 | 2.451, 0.457 | 0.116% | 117.6 mW | 4,149,580 um2 | | OPEN, latency goal (R31) |
+| `kerry_ce_125_eco` | +0.166, +0.110 | 2.452, 0.457 | 0.116% | 117.7 mW | frozen | 0 moved, 5 removed (listed), 24 added, 61 nets, frozen 7 of 7 | OPEN, latency goal (R31) |
+| `kerry_ce_compact` | +0.164, +0.112 | 2.372, 0.517 | 0.092% | 108.8 mW | 3,439,068 um2, open against 3,340,000 | | OPEN, latency and die area goals (R31) |
+| `kerry_ce_compact_eco` | +0.164, +0.111 | 2.372, 0.514 | 0.092% | 108.8 mW | frozen | 0 moved, 0 removed, 14 added, 66 nets, frozen 7 of 7 | OPEN, latency and die area goals (R31) |
 
-The 125 MHz and compact DEF files of R30 are those of R27 (MD5 1d660623,
-564dd010, 430fdcdd, 4832c527); their extra-rule DRC is R21 and R28.
+Run R31 judged the 125 MHz and compact levels on the DEF files of R27 (MD5
+1d660623, 564dd010, 430fdcdd, 4832c527) and gave R27's figures; their
+extra-rule DRC is R21 and R28.
 
 ## Building and testing
 
