@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-eco-function ci-layout ci-grade function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
+.PHONY: ci ci-layout function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
 
 # Every target works on one pair of levels, GRADE=115 (the default), GRADE=125
 # or GRADE=compact; CI and the whole sign-off take every pair.
@@ -15,22 +15,13 @@ SIGNOFF_FLAGS ?=
 # bounds on the beats in flight, flow through placement, early constraints, equivalence.
 # The parts write folders of their own (each grade has its build folder, each sign-off
 # run its --out), so they run side by side; each part runs its steps one after another.
-CI_PARTS := ci-function ci-eco-function ci-layout $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
+CI_PARTS := function eco-function ci-layout $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
 
 ci:
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
-ci-function:
-	$(MAKE) -j1 function
-
-ci-eco-function:
-	$(MAKE) -j1 eco-function
-
 ci-layout:
 	$(MAKE) -j1 latency_probe flow-ci early equivalence
-
-ci-grade-%:
-	$(MAKE) -j1 ci-grade GRADE=$*
 
 # The other speed grades run the same RTL and testbench at their own period; CI
 # leaves their mutants, which count cycles alike, to the whole sign-off. The
@@ -38,14 +29,11 @@ ci-grade-%:
 # description, so CI checks their limits and places them, with the floorplan
 # check and the early sign-off.
 LAYOUT_GRADES := compact spare
+CI_GRADE_STEPS := function eco-function FUNCTION_CHECKS=lock,design,bench,coverage
+CI_LAYOUT_GRADE_STEPS := function eco-function flow-ci early FUNCTION_CHECKS=lock,design
 
-ifneq ($(filter $(GRADE),$(LAYOUT_GRADES)),)
-ci-grade:
-	$(MAKE) function eco-function flow-ci early FUNCTION_CHECKS=lock,design
-else
-ci-grade:
-	$(MAKE) function eco-function FUNCTION_CHECKS=lock,design,bench,coverage
-endif
+ci-grade-%:
+	$(MAKE) -j1 GRADE=$* $(if $(filter $*,$(LAYOUT_GRADES)),$(CI_LAYOUT_GRADE_STEPS),$(CI_GRADE_STEPS))
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
