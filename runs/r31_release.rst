@@ -178,3 +178,10 @@ as the serial run, the three floorplan checks (chain street 53.2%, 55.0% and
 equivalence proof. Memory in use, sampled once a minute, stayed under 10 GB. Run with two grade parts that do not
 exist (``make ci CI_PARTS="ci-grade-bogus ci-grade-nothing"``), make ended
 with status 2, so a failing part fails the landing check.
+
+Commit e33325b keeps the same steps in the same parts with fewer make
+targets. ``.ci/run`` from a clean clone of e33325b, empty HOME, nothing else
+running, passed in 10 min 42 s (642 s) with the same 38 passing check lines,
+three floorplan checks and the equivalence proof, and the run with two grade
+parts that do not exist again ended with status 2. A clean clone of 4c35b13
+had passed in 11 min 1 s.

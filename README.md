@@ -34,7 +34,7 @@ files, and ran the kit's extra DRC rules on both spare layouts: 0 markers in
 862 rules on each. All eight levels ended SIGNOFF OPEN, with every check
 passed but their goals (latency, and die area at the compact levels), and
 every own check passed. CI (`.ci/run`), now in six parts side by side,
-passed from a clean clone of 4c35b13 with an empty HOME in 11 min 1 s,
+passed from a clean clone of e33325b with an empty HOME in 10 min 42 s,
 nothing else running (36 min 29 s with the parts one after another, run
 R31). No flow file changed after
 4f1fade: later commits change documents, records, the picture,
