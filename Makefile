@@ -118,3 +118,5 @@ eco-unequal: eco $(GRADE_DESIGN)
 
 include tools/latency_probe.mk
 include tests/latency_probe.mk
+include tools/port_trace.mk
+include tests/port_trace.mk
