@@ -253,6 +253,23 @@ eco-flop-check-test: $(ECO_STAGE_EDITS) $(BASE_BUILD)/finish.odb
 	  ECO_UNCHECKED_FLOP_CLOCK=reg_clk $(RUN_PNR) $(firstword $(ECO_STAGE_SCRIPTS)) > $(ECO_FLOP_TEST)/logs/eco.log 2>&1
 	grep -E '^eco: MISS .*CLK root' $(ECO_FLOP_TEST)/logs/eco.log
 	! grep -q 'nets routed again' $(ECO_FLOP_TEST)/logs/eco.log
+
+# The stage's antenna repair by spare diodes, on a violation made on purpose: a net
+# without a driver between two spare gates far apart, routed without the router's
+# own antenna cure, must break the antenna rules, and the stage must wire spare diodes until
+# the antenna check finds none. The test's layout is a scratch layout.
+ECO_ANTENNA_TEST := $(GRADE_DIR)/eco_antenna_test
+.PHONY: eco-antenna-test
+eco-antenna-test: $(ECO_STAGE_EDITS) $(BASE_BUILD)/finish.odb
+	@mkdir -p $(ECO_ANTENNA_TEST)/logs
+	INPUT_DB=$(BASE_BUILD)/finish.odb ECO_BUILD=$(ECO_ANTENNA_TEST) ECO_EDITS=$(ECO_STAGE_EDITS) SDC_FILE=$(FLOW_SDC) \
+	  ECO_ANTENNA_TEST=1 $(RUN_PNR) $(firstword $(ECO_STAGE_SCRIPTS)) > $(ECO_ANTENNA_TEST)/logs/eco.log 2>&1 || \
+	  (tail -20 $(ECO_ANTENNA_TEST)/logs/eco.log; false)
+	grep -E '^eco: (antenna|diode)' $(ECO_ANTENNA_TEST)/logs/eco.log
+	grep -q "^eco: antenna test: routed without the router's antenna cure; net eco_antenna_test " $(ECO_ANTENNA_TEST)/logs/eco.log
+	grep -qE '^eco: antenna round 1: [1-9][0-9]* nets in violation' $(ECO_ANTENNA_TEST)/logs/eco.log
+	grep -qE '^eco: diode .* joins net ' $(ECO_ANTENNA_TEST)/logs/eco.log
+	grep -qE '^eco: antenna round [2-4]: 0 nets in violation' $(ECO_ANTENNA_TEST)/logs/eco.log
 else
 ECO_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl
 ECO_STAGE_EDITS := $(ECO_BUILD)/edits.tcl

@@ -480,12 +480,52 @@ proc route_touched {} {
   }
   return $rerouted
 }
+# The router lifts long wires into bridges on a higher layer against antenna
+# violations (-bridge_antennas, which adds no cells; without it the router
+# would place diode cells of its own), and a driver's diffusion protects the
+# gates of its net. The diode repair's own test (ECO_ANTENNA_TEST) therefore
+# makes a violation on purpose: a new net without a driver joins the first
+# inputs of the two free spare nand2 gates farthest apart east to west, and is
+# routed with the patch, with no antenna cure by the router (-skip_antennas).
+# Both gates then break the antenna rules, and the spare diodes below must mend
+# them. The net stays undriven, so the test's layout is a scratch layout and
+# never a level's.
+if {[info exists ::env(ECO_ANTENNA_TEST)]} {
+  set eco_route_options {-skip_antennas}
+  set free_nands {}
+  foreach inst [dict get $spares sg13g2_nand2_1] {
+    if {[spare_free $inst]} {
+      lappend free_nands [list [lindex [spare_cell_centre $inst] 0] $inst]
+    }
+  }
+  if {[llength $free_nands] < 2} {
+    error "eco: antenna test: fewer than two free spare nand2"
+  }
+  set free_nands [lsort -integer -index 0 $free_nands]
+  set test_net [odb::dbNet_create $block eco_antenna_test]
+  foreach item [list [lindex $free_nands 0] [lindex $free_nands end]] {
+    set inst [lindex $item 1]
+    set iterm [$inst findITerm A]
+    touch [$iterm getNet]
+    free_net [$iterm getNet]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $test_net
+  }
+  touch $test_net
+  puts [format "eco: antenna test: routed without the router's antenna cure; net eco_antenna_test without a driver joins %s and %s, %.1f um apart" \
+    [[lindex $free_nands 0 1] getName] [[lindex $free_nands end 1] getName] \
+    [spare_um [expr {[lindex $free_nands end 0] - [lindex $free_nands 0 0]}]]]
+} else {
+  set eco_route_options {-bridge_antennas}
+}
 puts "eco: [route_touched] nets routed again"
 global_route -end_incremental
-detailed_route -bridge_antennas -output_drc $eco_dir/eco_drc.rpt
+detailed_route {*}$eco_route_options -output_drc $eco_dir/eco_drc.rpt
 
 # Antenna violations left by the bridges: the nearest free spare diode joins the
-# net, and the net is routed again, for up to three rounds.
+# net, and the net is routed again, for up to three rounds; a violation that a
+# fourth check still finds stops the stage.
 # The report lists a net as 'Net: NAME' with its pins and layers below; a net
 # whose lines say VIOLATED is in violation, and where no line says so, the
 # report holds the violating nets alone.
@@ -515,21 +555,41 @@ proc antenna_nets {report} {
   return [lsort -unique $violated]
 }
 set diodes_used {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set nets [antenna_nets $eco_dir/antenna_$round.rpt]
   puts "eco: antenna round $round: [llength $nets] nets in violation: $nets"
   if {[llength $nets] == 0} {
     break
   }
+  if {$round == 4} {
+    error "eco: [llength $nets] nets still break the antenna rules after three rounds of diodes"
+  }
   set touched {}
   global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
+    # the gate farthest from the diodes that the net already has
     set gate NULL
+    set gate_gap -1
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set gate $iterm
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $spare_diode} {
+        continue
       }
+      lassign [spare_cell_centre [$iterm getInst]] gx gy
+      set gap 1e18
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $spare_diode} {
+          lassign [spare_cell_centre [$other getInst]] x y
+          set gap [expr {min($gap, abs($x - $gx) + abs($y - $gy))}]
+        }
+      }
+      if {$gap > $gate_gap} {
+        set gate $iterm
+        set gate_gap $gap
+      }
+    }
+    if {$gate eq "NULL"} {
+      error "eco: net $name breaks the antenna rules but has no gate"
     }
     set best NULL
     set best_distance 0
@@ -556,7 +616,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   route_touched
   global_route -end_incremental
-  detailed_route -bridge_antennas -output_drc $eco_dir/eco_drc.rpt
+  detailed_route {*}$eco_route_options -output_drc $eco_dir/eco_drc.rpt
 }
 
 # the disturbance: no cell added, removed or resized
