@@ -28,12 +28,17 @@ ci-layout:
 # compact outline and the spare revision have the 115 MHz grade's design
 # description, so CI checks their limits and places them, with the floorplan
 # check and the early sign-off.
+# The low-power revision has sources of its own: CI runs the testbench and
+# coverage on them, places them, and compares its port traces with the base
+# RTL's on every testbench run, with the comparison seen to fail once.
 LAYOUT_GRADES := compact spare
+SOURCE_GRADES := lp
 CI_GRADE_STEPS := function eco-function FUNCTION_CHECKS=lock,design,bench,coverage
 CI_LAYOUT_GRADE_STEPS := function eco-function flow-ci early FUNCTION_CHECKS=lock,design
+CI_SOURCE_GRADE_STEPS := function eco-function flow-ci early port-traces-test FUNCTION_CHECKS=lock,design,bench,coverage
 
 ci-grade-%:
-	$(MAKE) -j1 GRADE=$* $(if $(filter $*,$(LAYOUT_GRADES)),$(CI_LAYOUT_GRADE_STEPS),$(CI_GRADE_STEPS))
+	$(MAKE) -j1 GRADE=$* $(if $(filter $*,$(LAYOUT_GRADES)),$(CI_LAYOUT_GRADE_STEPS),$(if $(filter $*,$(SOURCE_GRADES)),$(CI_SOURCE_GRADE_STEPS),$(CI_GRADE_STEPS)))
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 

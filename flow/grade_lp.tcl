@@ -1,8 +1,11 @@
 # The low-power revision of the 115 MHz grade (8.695 ns), on top of settings.tcl:
-# the same macros, period, outline, pin edges and layers, built from the
-# low-power sources (Kerry-CE Integration Notes, Low-power revision).
+# the same macros, period, outline, pin edges, layers and flow settings, built
+# from the low-power sources (Kerry-CE Integration Notes, Low-power revision).
+# The clock tree and repair settings that runs R35 and R36 tried on these
+# sources saved less than their estimates, or moved the SRAM clock pins late,
+# and were taken back; the 115 MHz grade's settings stand.
 
 # The ECO stage buffers the nets that its new cells lengthen, as at 125 MHz:
-# the layout's recovery leaves less setup slack to the ECO than the 115 MHz
-# grade's layout does (design review DR-39).
+# the low-power layout leaves the ECO less setup slack at sign-off than the
+# 115 MHz layout (design review DR-39).
 set eco_repair_design 1
