@@ -31,5 +31,5 @@ vars = { CORE_PERIOD_NS = "8.695" }
 [frozen]
 start = "build/lp/flow/final/kerry_ce.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.record_reset$_DFFE_PP0P_"]
-reason = "the record reset flop is the ECO's one new register; it joins an existing leaf of the core clock tree"
+except = ["u_regs.record_reset$_DFFE_PP0P_", "remap50605", "remap50606"]
+reason = "the record reset flop is the ECO's one new register and joins an existing leaf of the core clock tree; the ECO stage removes the two cells that its moves leave unread, as at 125 MHz: remap50606, a gate of the layout's own version of a changed cell whose reader now takes the ECO's copy, and remap50605, which fed only remap50606"
