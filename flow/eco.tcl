@@ -274,9 +274,11 @@ estimate_parasitics -placement
 report_stage eco_placed
 
 # Where the grade asks for it, electrical repair buffers the nets that the new
-# cells lengthen. The start cells and every net that the ECO did not touch are
-# kept from repair, so that it only adds buffers on touched nets; the buffers are
-# legalized with the start cells locked, and their nets are routed again.
+# cells lengthen, and setup repair then sizes the new cells and buffers the
+# touched nets on the paths that they slow. The start cells and every net that
+# the ECO did not touch are kept from repair, so that it only changes new cells
+# and adds buffers on touched nets; the buffers are legalized with the start
+# cells locked, and their nets are routed again.
 if {$eco_repair_design} {
   set held {}
   foreach inst $start_cells {
@@ -300,6 +302,10 @@ if {$eco_repair_design} {
     set_max_transition $eco_max_transition [current_design]
   }
   repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin
+  if {$eco_repair_timing} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+    report_stage eco_timing_repaired
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -320,9 +326,16 @@ if {$eco_repair_design} {
   }
   legalize_new_cells $start_cells
   foreach inst $buffers {
-    puts "eco: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {format %.2f [expr {$value / double($dbu)}]}] (electrical repair)"
+    puts "eco: [$inst getName] [[$inst getMaster] getName] at [lmap value [$inst getLocation] {format %.2f [expr {$value / double($dbu)}]}] (repair)"
   }
-  puts "eco: electrical repair added [llength $buffers] cells"
+  puts "eco: [expr {$eco_repair_timing ? {electrical and setup} : {electrical}}] repair added [llength $buffers] cells"
+  if {$eco_repair_timing} {
+    foreach inst $new_cells {
+      if {[dict exists $known [$inst getName]]} {
+        puts "eco: [$inst getName] is [[$inst getMaster] getName] after setup repair"
+      }
+    }
+  }
   estimate_parasitics -placement
   report_stage eco_repaired
 }

@@ -9,3 +9,8 @@
 # the low-power layout leaves the ECO less setup slack at sign-off than the
 # 115 MHz layout (design review DR-39).
 set eco_repair_design 1
+# The first ECO layout of this grade (run R37) missed setup at sign-off by
+# 0.026 ns on the ready path, whose last two cells are the ECO's: an a21oi_1
+# and an and2_1 driving 21 and 33 fF; the electrical repair found no limit
+# broken. The ECO stage therefore also sizes its new cells for setup.
+set eco_repair_timing 1

@@ -120,6 +120,9 @@ set corner_cap_scale {}
 # transition limit in ns for that repair alone (none: the stage's own)
 set eco_repair_design 0
 set eco_max_transition {}
+# whether that repair also sizes the new cells and buffers the touched nets for
+# setup, at the flow's setup margin
+set eco_repair_timing 0
 
 # spare cell clusters (flow/spares.tcl): none here, and the ECO stage may place
 # new cells; a grade with spares sets spare_cluster and the rest of their
