@@ -8,8 +8,9 @@ review of the plan and DR-13 to DR-17 from the review of the changes that
 followed. DR-18 to DR-23 record where the Kerry-CE Specification departs from
 the plan, each with the case that made the plan's rule fail, and DR-24 comes
 from the latency derivation in the specification. DR-31 comes from the review
-of the compact outline plan, and DR-32 to DR-34 from the review of the
-metal-only ECO plan. A finding stays open until
+of the compact outline plan, DR-32 to DR-34 from the review of the
+metal-only ECO plan, and DR-35 to DR-39 from the review of the power recovery
+plan. A finding stays open until
 its covering test or run passes. Testbench runs are named by their plusarg.
 Every run named below passes on the RTL of the release that the README
 names; flow items name the run record in runs/.
@@ -346,3 +347,67 @@ names; flow items name the run record in runs/.
      - floorplan check on the ``kerry_ce_spare`` placement: street 55.0% dense,
        every cell of the street and the three units within 99.4 um of a
        cluster (runs R29 and R30)
+   * - DR-35
+     - Power recovery: the first plan's savings, taken from 106.15 mW, left
+       95.65 mW against a 95.5 mW goal, with no room for the about 1 mW of
+       repair and hold buffering that a clock gate cost in the stage-1 gating
+       trial, or for the 0.4 mW between two layouts of one RTL.
+     - high
+     - The goal of ``kerry_ce_lp`` is 101.0 mW against about 5.5 mW of planned
+       savings. Each measure gets a run of its own whose power check includes
+       the repair and hold buffering that it causes, and a measure that does
+       not save what its estimate said is reverted, with its run recorded.
+     - the power check of each measure's run (runs R33 to R36) and of
+       ``kerry_ce_lp`` (run R37)
+   * - DR-36
+     - Power recovery: most SRAM savings of the first plan are already in the
+       RTL: the head is read once per distinct hash, the link read is skipped
+       behind an invalid head entry, history is read only for a valid candidate
+       and only in the bank that holds the word, and no write or read enable
+       rises without the macro enable.
+     - high
+     - The SRAM measures are the single-word verify (a 6-byte window that
+       starts at byte 0, 1 or 2 of its word reads only that word's bank) and
+       head reads that a queued write supplies.
+     - enables per cycle by SRAM kind before and after, from the workload's
+       activity (runs R32 and R34)
+   * - DR-37
+     - Power recovery: a skipped read that frees its slot moves the
+       schedulers: a history bank that is not read writes a pending word in
+       that cycle, which changes the write buffer's use, the bubble request
+       and ``s_axis_tready``; a head read not issued frees a port, which
+       changes drains, queue occupancy and ``s1_hold``.
+     - high
+     - A skipped read lowers only the macro's enables; the write, drain,
+       scrub and bubble schedulers count the slot as taken. The two
+       revisions' port traces are compared on every testbench run.
+     - ``make port-traces GRADE=lp``: the same values in the same cycles at
+       every port on all twelve runs, for both revisions, and a changed trace
+       seen to fail (``make port-traces-test GRADE=lp``, runs R34 and R37)
+   * - DR-38
+     - Power recovery: a looser clock tree breaks skew, hold and the ECO: a
+       skew target of 0.4 ns gave 0.618 ns on sign-off's slow parasitics, a
+       tighter one doubled the hold buffers, and the ECO stage needs an
+       ungated leaf with fewer than eight sinks for a new flop.
+     - medium
+     - The skew target (0.25 ns), the six-sink leaves and the early SRAM clock
+       pins stay; the tree measure changes only how far apart the sinks of one
+       leaf may lie, and the hold buffers that it adds are counted against it.
+     - the project's clock check on ``kerry_ce_lp``, and the ECO's flop
+       placement on ``kerry_ce_lp_eco`` (run R37)
+   * - DR-39
+     - Power recovery: the 115 MHz flow reads 0.3 to 0.6 ns more setup slack
+       than sign-off, which times the slow corner with 1.12 times the wire
+       capacitance, so recovery down to +0.10 ns by the flow's estimate ends
+       negative at sign-off; the 115 MHz ECO stage repairs no nets, where the
+       125 MHz ECO needed net buffering on the ready path.
+     - medium
+     - The repair trials were timed on each corner's scaled wire capacitance,
+       as sign-off reads it, and a setting whose sign-off setup fell under
+       +0.10 ns was rejected; none was kept (runs R36a to R36e), so the
+       layout keeps the 115 MHz repair and its SRAM inputs' hold buffers.
+       ``kerry_ce_lp_eco`` gets the ECO stage's net repair and, after its
+       first layout missed setup by 0.026 ns on the ready path, setup sizing
+       of the ECO's new cells with every start cell held.
+     - sign-off setup of ``kerry_ce_lp`` (+0.198 ns) and ``kerry_ce_lp_eco``
+       (run R37)

@@ -1407,6 +1407,233 @@ the ECO on the masks of Metal1 to Metal5 and Via1 to Via4.
      - no
      - the grid's 17,922 vias and 98 straps as they were
 
+Low-power revision
+==================
+
+The low-power revision (release 1.4) is the 115 MHz block on release 1.0's
+outline, built from the RTL with ``lp/low_power.patch`` applied, with the
+same function at every port. Its levels are ``kerry_ce_lp`` and
+``kerry_ce_lp_eco`` (``make ... GRADE=lp``); the ECO revision is the record
+reset patch on top of the low-power sources, laid out by the ECO stage on the
+``kerry_ce_lp`` routed database with its net repair on. Macros, period,
+outline (core 2,469.12 x 1,644.30 um, die 4,149,580 um2), pins, layers, grid,
+SDCs, port budgets and testbench are those of the 115 MHz grade, so every
+figure that these notes give without a level holds for the low-power revision
+too unless this section gives another. The figures come from run R37
+(commit 4daaa01) and the measures' runs R32 to R36.
+
+What changes
+------------
+
+The patch changes two units and adds no port:
+
+- ``kce_head``: the write queues' index and value registers (4 banks x 12
+  entries x 25 bits, 1,200 flops) load on one clock gate a bank, whose enable
+  is the OR of the stage 1 lanes that map to the bank, taken from the stage 1
+  registers and not from the queue look-ups that feed the block's worst path.
+  An entry changes only by a placement or a merge, and both need such a lane,
+  so the registers hold the same values in every cycle as in the base RTL.
+  The valid bits and pointers stay on the advance clock. A granted lane whose
+  entry waits in its bank's queue takes its value from the queue, so its head
+  read is not issued: the port's enables stay low, and the drain, scrub and
+  hold schedulers still count the port as taken (design review DR-37).
+- ``kce_history``: the 512 read-data registers of the four channels load on
+  one clock gate a channel and bank, whose enable is the registered read
+  issue (the read that the macro ran at the advancing edge before). A compare
+  of 6 bytes that starts at byte 0, 1 or 2 of its word takes no byte of the
+  next word, so that word's bank is not enabled; the write and bubble
+  scheduling still counts the read, so the write buffer, the bubble requests
+  and ``s_axis_tready`` move as in the base RTL.
+
+``make port-traces GRADE=lp`` runs the locked testbench's twelve runs on the
+base RTL and on the low-power RTL, with ``tests/port_trace.sv`` bound into the
+block, and compares every port's value at every rising edge of both clocks;
+it does the same for the two ECO revisions. All 181,427 sampled edges of the
+base pair and all 194,452 of the ECO pair are the same (run R37). ``make port-traces-test GRADE=lp`` changes
+one value of one trace and must see the comparison fail at that cycle and port.
+
+Power
+-----
+
+The power check's figure is 99.23 mW on the mixed workload at the typical
+corner (run R37), against 106.15 mW of release 1.0 (run R32) and the goal of
+101.0 mW. Each measure had a run of its own (runs R33 to R36, which record the
+trials of the clock tree and of repair that were taken back).
+
+.. list-table:: Power by group on the mixed workload, typical corner (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Release 1.0 (R32)
+     - ``kerry_ce_lp`` (R34)
+     - Change
+   * - SRAM macros
+     - 36.67
+     - 32.46
+     - -4.21
+   * - sequential cells (flops and clock gates)
+     - 31.29
+     - 28.30
+     - -2.99
+   * - clock network (tree buffers and clock nets)
+     - 19.00
+     - 18.24
+     - -0.77
+   * - combinational cells
+     - 19.19
+     - 20.23
+     - +1.04
+   * - total
+     - 106.15
+     - 99.23
+     - -6.93
+
+.. list-table:: Power by measure (mW, each against the run before it)
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - Measure
+     - Estimate
+     - Saving
+     - Run
+   * - head queue and history read-data registers behind clock gates
+     - 2.5
+     - 3.68
+     - R33
+   * - single-word verify, no head read that a queued write supplies
+     - 2.2 to 3.5
+     - 3.24
+     - R34
+   * - clock tree: fuller leaves; upper levels without buf_16
+     - 1.0
+     - 0.43; 0.81
+     - R35, taken back
+   * - repair on the corners' wire capacitance with smaller margins
+     - 1.0
+     - 0.52 (timing-safe setting)
+     - R36, taken back
+
+.. list-table:: Accesses per cycle by SRAM kind (enables per cycle, all instances)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Kind
+     - Release 1.0 (R32)
+     - ``kerry_ce_lp`` (R34)
+     - Power (mW)
+   * - history, 8 x 64x64
+     - 4.314 reads, 1.553 writes
+     - 3.644 reads, 1.553 writes
+     - 19.98 to 16.25
+   * - head, 4 x 512x16, two ports
+     - 3.114 reads, 3.094 writes
+     - 2.940 reads, 3.094 writes
+     - 10.48 to 10.01
+   * - link, 4 x 256x16, two ports
+     - 1.470 reads, 3.106 writes
+     - 1.470 reads, 3.106 writes
+     - 6.21 to 6.20
+
+The gated registers and their gates:
+
+- ``u_head.g_queue_gate[0..3]``: 1,200 flops, enable high 60.2% of the
+  workload; with the 530 flops that stay behind the head's advance gate, flops,
+  gates and subtrees draw 10.42 mW against 12.58 mW (R34 against R32).
+- ``u_history.g_channel[0..3].g_read_gate[0..1]``: 512 flops, enable high
+  45.6% (53.9% before the single-word verify, run R33); with the stage
+  registers that stay behind ``u_gate_stage``, 5.01 mW against 6.84 mW.
+
+What it costs
+-------------
+
+- The clock's insertion delay rises by 0.4 ns (2.789 ns slow, 1.254 ns fast,
+  against 2.382 and 1.082 ns), since the gated registers sit behind a second
+  clock gate under their unit's advance gate; skew is 0.476 ns slow. The
+  tree has 2,829 buffers (2,767 in release 1.0) and two more levels; the
+  Liberty views give the new latencies.
+- Setup slack at sign-off is +0.198 ns (release 1.0 +0.264 ns), hold
+  +0.114 ns; the layout has 4,582 hold cells (4,352).
+- Combinational power rises by 1.0 mW, from the gates' enable logic and from
+  repair that moves with the new layout; the flops' own share falls by more.
+- Twelve clock gates are added and 1,712 flops move behind them. A chip
+  team's scan and test flow sees the same chains: the gates' test enable is
+  the block's ``scan_en``, as for the other gates.
+- At every port the block gives the same values in the same cycles, so the
+  chip's integration (Interface, timing budgets, register map) is that of
+  release 1.0; the hand-off views are the low-power layout's own.
+
+What a chip team gains: 6.93 mW less on the mixed workload (6.5%), with the
+pins, outline, grid feed points, port budgets and register map of release
+1.0, so the low-power block drops into the same place on the chip. Its
+static IR drop is 0.110% on the worst rail (VSS, 1.32 mV; 0.144% in release
+1.0), its cell area 1,341,950 um2 (1,326,870), its wire 6.81 m (6.63 m), and
+its timing views, SPEF and abstract are its own (section Views): a chip that
+took release 1.0's views takes these in their place.
+
+.. list-table:: ``kerry_ce_lp`` against release 1.0 (sign-off, run R37; release 1.0 from run R30)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``kerry_ce``
+     - ``kerry_ce_lp``
+   * - power, mixed workload, typical corner
+     - 106.15 mW
+     - 99.23 mW
+   * - setup, hold slack
+     - +0.264, +0.124 ns
+     - +0.198, +0.114 ns
+   * - insertion, skew (slow; project's clock check)
+     - 2.382, 0.422 ns
+     - 2.789, 0.476 ns
+   * - clock gates, gated flops behind a gate of their own
+     - 275
+     - 287; 1,712 flops behind a second gate
+   * - tree buffers, levels
+     - 2,767, 11
+     - 2,829, 13
+   * - hold cells
+     - 4,352
+     - 4,582
+   * - synthesized cells, cell area
+     - 72,760; 1,326,870 um2
+     - 72,592; 1,341,950 um2
+   * - wire length
+     - 6,626,070 um
+     - 6,807,180 um
+   * - static IR drop, worst rail
+     - 0.144% (VSS)
+     - 0.110% (VSS)
+
+The ECO revision
+----------------
+
+``kerry_ce_lp_eco`` is the record reset patch laid out by the ECO stage on the
+``kerry_ce_lp`` routed database, as in the 115 MHz grade, with two settings
+of this grade (``flow/grade_lp.tcl``): the stage buffers the nets that its new
+cells lengthen, and sizes its new cells and buffers the touched nets for
+setup, with every start cell and untouched net held. The first ECO layout of
+run R37, without the setup sizing, missed sign-off setup by 0.026 ns on the
+path from ``u_history.g_channel[0].g_bank[0].written_word[0]`` to
+``u_input.s_axis_tready``, whose last cells are the ECO's own a21oi_1 and
+and2_1 on 21 and 33 fF. With the setup sizing (commit 4daaa01) the stage
+made ten cells of the patch and three copies of changed cells, resized these
+new cells where the ready path needed it (``eco9`` and2_1 to and2_2,
+``eco_copy_129152_`` a21oi_1 to a21oi_2, and three more), added seven
+buffers and inverters on touched nets, removed the two cells that its moves
+left unread (``remap50605``, ``remap50606``, named in the level's frozen
+exceptions) and routed 36 nets again; it moved no start cell, and the frozen
+check passed 7 of 7. Sign-off setup is +0.198 ns, the base layout's own worst
+path, and hold +0.115 ns; power 99.24 mW, IR drop 0.110%, clock as the base.
+The level ended SIGNOFF FAIL in run R37 on the mutant check alone: its run of
+``+test=both_resets +verilator+rand+reset+2`` without a mutant, on the RTL as
+the check's own reader takes it, saw output beats of random data at 195.7 ns,
+just after the resets, while the bench check's same run and the gate-level
+runs of both netlists from three random starts and from all ones passed. The
+cause is not found yet; the item is listed (Kerry-CE Release Notes, release
+1.4).
+
 Building
 ========
 
@@ -1437,6 +1664,11 @@ levels, a speed grade or the compact outline, which ``GRADE`` selects.
      - ``kerry_ce_spare``, ``kerry_ce_spare_eco``
      - ``signoff/kerry_ce_spare.toml``, ``signoff/kerry_ce_spare_eco.toml``
      - ``build/spare/flow``, ``build/spare/eco/flow``
+   * - lp
+     - ``kerry_ce_lp``, ``kerry_ce_lp_eco``
+     - ``signoff/kerry_ce_lp.toml``, ``signoff/kerry_ce_lp_eco.toml``
+     - ``build/lp/flow``, ``build/lp/eco/flow``; sources in ``build/lp/src``
+       and ``build/lp/eco/src``
 
 The grade selects the sign-off configurations, whose modes give the core
 period to both SDCs (``CORE_PERIOD_NS``), the design description and the
@@ -1446,7 +1678,13 @@ flow's grade settings. The 125 MHz design description is written to
 115 MHz design description and adds its outline and closure settings in
 ``flow/grade_compact.tcl`` (section Compact outline). The spare pair takes the
 115 MHz design description and adds its spare clusters and the metal-only ECO
-in ``flow/grade_spare.tcl`` (section Spare revision).
+in ``flow/grade_spare.tcl`` (section Spare revision). The low-power pair
+copies the RTL, models and testbench to ``build/lp/src``, applies
+``lp/low_power.patch`` there (a patch that touched the testbench would stop
+the build) and names the copy in its design description; its ECO revision
+applies the record reset patch on top of that copy, and
+``flow/grade_lp.tcl`` turns on the ECO stage's net repair (section Low-power
+revision).
 
 .. list-table:: Make targets
    :header-rows: 1
@@ -1458,7 +1696,7 @@ in ``flow/grade_spare.tcl`` (section Spare revision).
      - the landing check below
    * - ``make signoff``
      - rebuilds both revisions of every pair in ``SIGNOFF_GRADES`` (all
-       four by default) from a clean checkout to GDS, runs the whole
+       five by default) from a clean checkout to GDS, runs the whole
        sign-off command on each level, runs the own checks on each layout and
        writes the hand-off sets
    * - ``make drc-extra``
@@ -1480,6 +1718,17 @@ in ``flow/grade_spare.tcl`` (section Spare revision).
      - the metal-only ECO offered the reg_clk spare flops alone, which must
        stop at its check of the new register's clock root (design review
        DR-33)
+   * - ``make eco-antenna-test GRADE=spare``
+     - the metal-only ECO with a net without a driver between two spare gates
+       2,349 um apart, routed without the router's antenna cure, which must
+       break the antenna rules and be mended by spare diodes (a scratch
+       layout in ``build/spare/eco_antenna_test``)
+   * - ``make port-traces GRADE=lp``
+     - the port traces of the low-power RTL and of the base RTL on every
+       testbench run, and of their ECO revisions, compared edge by edge
+   * - ``make port-traces-test GRADE=lp``
+     - the same comparison on a trace with one value changed, which must fail
+       at that run, cycle and port
    * - ``make eco-unequal GRADE=spare``
      - the sign-off command's equivalence check of the ECO's netlist against
        the unpatched RTL's synthesis, which must fail
@@ -1497,19 +1746,23 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
 
 - the sign-off command's function checks (lock, design, bench, coverage,
   mutants) on both 115 MHz revisions, the testbench and coverage on both
-  125 MHz revisions, and the lock and design checks on both compact
-  revisions and both spare revisions,
+  125 MHz revisions, the lock and design checks on both compact
+  revisions and both spare revisions, and the testbench and coverage on both
+  low-power revisions,
 - the latency probe over every testbench run, with its bounds on the beats in
   flight,
 - synthesis and the layout through legal placement, with the floorplan and
   scan check and the check for unconstrained endpoints, illegal macros and
   unconnected supplies,
 - the sign-off command's early constraint check on the placed DEF,
-- the compact outline and the spare revision through legal placement, with
-  the same checks and the early constraint check,
+- the compact outline, the spare revision and the low-power revision through
+  legal placement, with the same checks and the early constraint check,
+- the low-power revision's port traces against the base RTL's on every
+  testbench run, for both revisions, and the comparison seen to fail on a
+  changed trace,
 - the equivalence proof of the placed netlist against the RTL.
 
-These run in six parts side by side: the 115 MHz base function checks, its
+These run in seven parts side by side: the 115 MHz base function checks, its
 ECO revision's function checks, the 115 MHz layout steps in the order above,
 and one part for each other grade. Each part runs its steps one after
 another and writes folders that no other part writes (each grade has its
@@ -1534,6 +1787,10 @@ make waits for the others and ``make ci`` fails.
    * - the landing check of release 1.0.1, without the 125 MHz testbench
      - 13 min 22 s
      -
+   * - ``.ci/run`` from a clean clone of commit 4daaa01, empty HOME, seven
+       parts side by side, beside the release run's ECO build and DRC
+     - 14 min 39 s
+     - R37
    * - ``.ci/run`` from a clean clone of commit 86890cf, empty HOME, parts
        one after another, beside two extra-rule DRC runs on one core each
      - 36 min 29 s

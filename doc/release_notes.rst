@@ -2,6 +2,218 @@
 Kerry-CE Release Notes
 ======================
 
+Release 1.4
+===========
+
+Release 1.4 adds the low-power revision of the 115 MHz block in both
+revisions, the levels ``kerry_ce_lp`` (base) and ``kerry_ce_lp_eco`` (the
+record reset ECO on its routed database), on the locked low-power limits,
+which hold release 1.0's and a power goal of at most 101.0 mW. Macros,
+period, outline, pin edges, layers, grid, SDCs, port budgets and testbench
+are release 1.0's; the RTL is release 1.0's with ``lp/low_power.patch``
+applied, and gives the same values in the same cycles at every port on every
+testbench run. The released levels keep their layouts (the same DEF files).
+
+Changes
+-------
+
+.. list-table:: Changes in release 1.4
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Item
+     - Change
+     - Record
+   * - power by group
+     - ``scripts/power_groups.py`` splits the sign-off power check's
+       per-instance power by unit, clock gate (with its enable's duty), tree
+       level and SRAM kind (with enables per cycle), from the check's own
+       activity.
+     - run R32
+   * - low-power pair in make
+     - ``GRADE=lp`` selects the low-power levels, their build folders
+       (``build/lp/``) and ``flow/grade_lp.tcl``; the sources are a copy of
+       the RTL, models and testbench with ``lp/low_power.patch`` applied, and
+       the ECO revision applies the record reset patch on top of it. ``make
+       signoff`` runs all five pairs; ``make ci`` runs the low-power levels'
+       testbench and coverage, places the base with its checks and early
+       sign-off, and compares the port traces.
+     - commits d1829ed, c41b555, 43cd908
+   * - register gating
+     - The head write queues' index and value registers load on a gate a bank
+       enabled by the stage 1 lanes of that bank; the history read-data
+       registers on a gate a channel and bank enabled by the registered read
+       issue (Kerry-CE Specification, Low-power revision): 3.68 mW.
+     - run R33
+   * - skipped reads
+     - A verify that starts at byte 0, 1 or 2 of its word does not enable the
+       next word's bank, and a head read that a queued write supplies is not
+       issued; every scheduler still counts the slot (design review DR-37):
+       3.24 mW.
+     - run R34
+   * - port traces
+     - ``make port-traces GRADE=lp`` compares every port at every rising edge
+       of both clocks on all twelve testbench runs, for the base and the ECO
+       revisions; ``make port-traces-test GRADE=lp`` must see it fail on a
+       trace with one value changed.
+     - commit d1829ed, runs R34, R37
+   * - ECO setup sizing
+     - ``eco_repair_timing``: where a grade sets it (the low-power grade
+       alone), the ECO stage sizes its new cells and buffers the touched nets
+       for setup, with every start cell and untouched net held. The first
+       low-power ECO layout missed sign-off setup by 0.026 ns without it.
+     - commit 4daaa01, run R37
+   * - spare-diode antenna repair
+     - ``make eco-antenna-test GRADE=spare`` makes an antenna violation on
+       purpose in a scratch ECO layout and sees the spare diode repair mend
+       it; the repair aims at the gate farthest from the net's diodes, and a
+       violation left after three rounds stops the stage.
+     - commit 61cd8ef
+   * - documents
+     - The README is short again, with one line for each open item; project
+       files speak of repeated code alone.
+     -
+
+Findings of the release 1.3 review
+----------------------------------
+
+- The README and these notes named a development tool in the open items;
+  project files now speak of repeated code alone.
+- The README had grown to 130 lines; its status is a few sentences again and
+  each open item one line, with the causes here.
+- The spare-diode antenna repair of the metal-only ECO had never run on a
+  violation. ``make eco-antenna-test GRADE=spare`` makes one on purpose: a net
+  without a driver joins spare gates ``spare_000_nand2_1_1`` and
+  ``spare_059_nand2_1_1``, 2,348.6 um apart, and is routed with the patch
+  without the router's antenna cure. The antenna check then found that net in
+  violation, the stage wired ``spare_000_antennanp_1`` to it, 29.0 um from
+  the gate, routed it again, and the next check found no violation. Two
+  earlier tries made no violation: routed without bridges, and with a far
+  spare gate on a driven patch net, the driver's diffusion protected the
+  gates; and the router, left to its own cure, placed a diode cell of its own,
+  which the stage's disturbance check stopped on (245,015 cells before,
+  245,016 after).
+
+Results
+-------
+
+Run R37 built both low-power levels from a clean clone of the project beside
+it and judged them (record "R37 Release 1.4"). ``kerry_ce_lp`` ended SIGNOFF
+OPEN at commit 43cd908: 28 checks passed, and of the goals only the latency
+goal is open, with the power goal met at 99.226 mW. The first ECO layout
+failed sign-off setup by 0.026 ns on the ready path, whose last two cells are
+the ECO's, and its frozen check named two removed cells that the
+configuration did not list; the ECO stage now sizes its new cells for setup
+in this grade (commit 4daaa01), the configuration names the two cells, and
+``kerry_ce_lp_eco`` then met setup (+0.198 ns) and passed the frozen check 7
+of 7, but ended SIGNOFF FAIL on the mutant check alone: its run of
+``+test=both_resets +verilator+rand+reset+2`` without a mutant, on the RTL as
+the check's own reader takes it, saw output beats of random data at 195.7 ns,
+just after the resets. The bench check's same run and the gate-level runs of
+both netlists from three random starts and from all ones pass, and
+``kerry_ce_lp`` passes the mutant check; the cause is not found yet, and the
+item is listed in ``signoff/pending``. The eight released levels' DEF files rebuilt identical in the
+same clone; they were not judged again.
+
+.. list-table:: Low-power revision, run R37
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - kerry_ce_lp
+     - kerry_ce_lp_eco
+   * - power, mixed workload, typical corner (goal at most 101.0 mW)
+     - 99.23 mW (106.15 mW in release 1.0)
+     - 99.24 mW
+   * - setup slack, slow corner, 5% OCV, 0.26 ns uncertainty
+     - +0.198 ns
+     - +0.198 ns (the first ECO layout -0.026 ns)
+   * - hold slack, every mode and corner
+     - +0.114 ns
+     - +0.115 ns
+   * - core_clk insertion slow / fast, skew slow / fast (clock check)
+     - 2.789 / 1.254 ns; 0.476 / 0.203 ns
+     - the same as the base, 8,033 sinks
+   * - static IR drop, worst rail
+     - 0.110% (VSS, 1.32 mV)
+     - 0.110%
+   * - DRC (main rules), LVS, antennas
+     - 0 markers, LVS passed, 0 nets
+     - 0 markers, LVS passed, 0 nets
+   * - DRC with the kit's extra rules
+     - 0 markers in 862 rules (6,292 s, on the GDS of the same DEF)
+     - not run on the final layout: the run on the first ECO layout was stopped when that layout was replaced, and the second was stopped for memory beside two sign-offs
+   * - cells, cell area, wire
+     - 72,592 synthesized; 1,341,950 um2; 6,807,180 um
+     - 72,741 synthesized; 1,342,200 um2; 6,811,200 um
+   * - ECO disturbance
+     -
+     - 0 moved, 2 removed (named in the frozen exceptions), 20 added (13 of the patch, 7 of repair), 36 nets routed again, frozen 7 of 7
+   * - port traces against the base RTL, every testbench run
+     - the same in 181,427 sampled edges
+     - the same in 194,452 sampled edges
+   * - goals
+     - latency 21 cycles (open); power, throughput, die area met
+     - latency 21 cycles (open); power 99.24 mW, throughput, die area met
+
+Every own check passed on ``kerry_ce_lp``: floorplan and scan (0 misses,
+street 53.1% dense), clock insertion and skew, scan shift through the eight
+chains, the four-state run and equivalence of the placed netlist to the
+low-power RTL. On ``kerry_ce_lp_eco`` the clock check passed with the base's figures; scan shift through the eight chains, the four-state run and equivalence of the final netlist to the patched low-power RTL passed too. The sign-off excerpts are in runs/ (record "R37
+sign-off excerpts").
+
+Open items
+----------
+
+.. list-table:: Open items of release 1.4
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Cause and state
+   * - mutant check of ``kerry_ce_lp_eco``
+     - Its run of ``+test=both_resets +verilator+rand+reset+2`` without a
+       mutant, on the RTL as the check's own reader takes it, gives output
+       beats of random data at 195.7 ns, just after the resets (run R37). The
+       bench check's same run, the gate-level runs of the synthesized and final
+       netlists from three random starts and from all ones, and the mutant
+       check of ``kerry_ce_lp`` pass. The random start values differ with the
+       set of registers, so a start that this RTL meets may expose a state
+       that the resets do not clear in that reading; this is not shown yet.
+       A pending row lists it; the level is not signed off.
+   * - extra DRC rules of ``kerry_ce_lp_eco``
+     - Not run on the final ECO layout: the run on the first ECO layout was
+       stopped when the layout was replaced, and the run on the final one
+       was stopped for memory beside two sign-offs. ``make drc-extra-eco
+       GRADE=lp`` runs it.
+   * - latency goal
+     - Open at all ten levels (design review DR-24); the low-power levels give
+       the base RTL's port traces and so its 21 cycles.
+   * - released levels
+     - The eight released levels were not judged again in release 1.4 for
+       lack of time in the release run; R37 rebuilt their DEF files to the
+       MD5 of runs R30 and R31, and no file that their sign-off reads changed
+       except ``signoff/pending``, which gained the low-power rows alone.
+   * - clock tree and repair measures
+     - Taken back (runs R35, R36): fuller leaves saved 0.43 mW against an
+       estimate of 1 mW, the tree without buf_16 saved 0.81 mW but made a head
+       SRAM's clock pin the last sink, and repair aimed at smaller margins
+       saved 0.52 mW where sign-off setup stayed over +0.10 ns. The low-power
+       revision keeps the 115 MHz grade's flow settings.
+   * - insertion delay
+     - 0.4 ns longer than release 1.0's, from the second gate level of the
+       gated registers; within the 3.0 ns limit.
+   * - repeated code
+     - The port trace's port list repeats the block's, as a bound module's
+       must; the earlier repeats stay as in release 1.3.
+   * - earlier items
+     - The compact die area goal, the compact corridor weights, the
+       testbench race in the backpressure run, mutant survivors 4 and 113
+       (also on the low-power RTL), metal density at the chip top, the DR-30
+       scrub bubble, the kit's extra DRC rules outside ``make signoff``, the
+       115 MHz grade's 1.0 settings, the 125 MHz ECO's frozen exceptions and
+       the spare cluster count stay as in release 1.3.
+
 Release 1.3
 ===========
 
@@ -553,10 +765,10 @@ three.
        above 10,000 cells, so ``make drc-extra`` runs them and ``make
        signoff`` does not.
    * - repeated code
-     - The duplicates tool's pairs in the frozen RTL and the constraints (the
-       two SRAM wrappers, the per-stage floor-window logic, the crossing block
-       in both SDCs) and the one pair in the latency probe's result
-       declarations are left as they are. Release 1.1 adds none.
+     - Repeated code in the frozen RTL and the constraints (the two SRAM
+       wrappers, the per-stage floor-window logic, the crossing block in both
+       SDCs) and in the latency probe's result declarations is left as it
+       is. Release 1.1 adds none.
    * - 115 MHz flow settings
      - The 115 MHz grade keeps the release 1.0 flow settings, so that its
        layouts stay as signed off. The 125 MHz grade's closure settings

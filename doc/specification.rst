@@ -1344,6 +1344,32 @@ the core's south edge, so every TopMetal1 strap has one feed point each 100 um
 along its length. The currents come
 from the activity of the mixed-workload run.
 
+Low-power revision
+==================
+
+The low-power revision is built from a copy of the RTL with
+``lp/low_power.patch`` applied (``GRADE=lp``), and gives the same values in
+the same cycles at every port as the RTL above. The patch changes what loads
+and what the macros see, never a scheduler:
+
+- The head write queues' index and value registers load on one gate a bank,
+  enabled by the stage 1 lanes that map to the bank; an entry changes only by a
+  placement or a merge, which both need such a lane. The valid bits and
+  pointers stay on the advance clock.
+- A granted lane that hits its bank's write queue takes its value from the
+  queue, so its head read is not issued: that port's enables stay low, and the
+  drain, scrub and hold budgets still count the port as taken.
+- A verify of ``COMPARE_BYTES`` = 6 bytes that starts at byte 0, 1 or 2 of its
+  word does not enable the bank of the next word; the write scheduling, the
+  held read data and the bubble requests still count the read.
+- The history read-data registers load on one gate a channel and bank, enabled
+  by the registered read issue, and hold their value otherwise; a compare takes
+  them only after such a read.
+
+The record reset patch applies on top of the low-power copy for its ECO
+revision. The Kerry-CE Integration Notes, section Low-power revision, give
+the power by group and what the revision costs.
+
 RTL freeze
 ==========
 

@@ -9,6 +9,8 @@ sign-off command on extracted parasitics. Cell counts are those of synthesis,
 buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one, and so do R17 to R19 and R22 to R26).
 R27 and R28 have one record, with R27's sign-off excerpts beside it, and so
 do R30 and its excerpts, and R31 and its excerpts; R29 has its own record.
+R32 has one record, R33 to R36 share one, and R37 has one with its
+sign-off excerpts.
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -340,6 +342,60 @@ layout, has a record of its own.
      - 0
      - 0 (main rules, the four levels); 0 in 862 rules, both spare layouts
      - DEF files of R27 and R29, figures equal to R27's
+   * - R32
+     - power of the release 1.0 layout by group (``signoff run --only power``, ``scripts/power_groups.py``)
+     - power check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - DEF 4ae57577; 106.15 mW
+   * - R33
+     - low-power RTL, registers gated (the patch without its skipped reads), ``GRADE_DIR=build/lp_reg``
+     - GDS, power check
+     - +0.622 (flow)
+     - 0
+     - +0.135 (flow)
+     - 0
+     - 
+     - 102.47 mW
+   * - R34
+     - low-power RTL, registers gated and reads skipped (``lp/low_power.patch``)
+     - GDS, power and slack checks
+     - +0.767 (flow); sign-off +0.198
+     - 0
+     - sign-off +0.115
+     - 0
+     - 
+     - 99.23 mW; DEF 5d9e9d8f
+   * - R35
+     - trials of the clock tree on R34: cluster diameter 100 um (a); tree buffers without buf_16 (b)
+     - GDS, power and slack checks
+     - sign-off +0.230 (a), +0.205 (b)
+     - 0
+     - sign-off +0.114 (a), +0.106 (b)
+     - 0
+     - 
+     - 98.79 (a), 98.42 mW (b); both taken back
+   * - R36
+     - trials of repair on the corners' wire capacitance with smaller margins (five settings)
+     - GDS, power and slack checks
+     - sign-off +0.236 to -0.366
+     - 0 to -0.044 (flow)
+     - sign-off +0.077 to +0.109
+     - 0
+     - 
+     - 96.96 to 98.77 mW; taken back
+   * - R37
+     - release 1.4 in a clean clone beside the project, commits 43cd908 to 4daaa01 (pulled in place): ``make signoff SIGNOFF_GRADES=lp`` and its steps by hand, ``make -j2 drc-extra GRADE=lp``, the eight released DEF files rebuilt
+     - GDS; ``kerry_ce_lp`` SIGNOFF OPEN (latency goal), own checks passed; ``kerry_ce_lp_eco`` SIGNOFF FAIL (mutant check's unmutated both_resets run), first ECO layout -0.026 ns
+     - sign-off +0.198 (base), +0.198 (ECO), first ECO layout -0.026
+     - 0
+     - sign-off +0.114 (base), +0.115 (ECO)
+     - 0
+     - 0 (main rules, both); 0 in 862 rules (base)
+     - 99.23 and 99.24 mW; DEF 5d9e9d8f, ECO dcd9b9a7; the eight released DEF files rebuilt identical
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1

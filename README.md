@@ -4,14 +4,12 @@ Kerry-CE is the SLDC compression encoder of the LTO drive controller. It takes
 uncompressed record data on a 32-bit AXI4-Stream at up to four bytes per cycle,
 finds matches in a 1 KB history with four byte lanes, and sends the ECMA-321
 SLDC stream on a 64-bit AXI4-Stream. It is one flat block, `kerry_ce`, in
-IHP SG13G2 at 115 MHz, in a 125 MHz speed grade of the same RTL and
-outline, on a compact outline with a 17% smaller die at 115 MHz, and in a
-spare revision at 115 MHz whose base layout holds spare cells, with
-16 SRAM macros (four head banks, four link tables and eight history banks)
-and about 73,000 standard cells. It comes in two revisions,
-the base revision and the ECO revision, which adds the record reset bit
-CONTROL[4] (Kerry-CE ECO Revision); on the spare revision the ECO is a
-change of metal and via masks only. Its documents in doc/ are the Kerry-CE
+IHP SG13G2 at 115 MHz, with 16 SRAM macros and about 73,000 standard cells,
+in five pairs of levels: the 115 MHz block, a 125 MHz speed grade, a compact
+outline with a 17% smaller die, a spare revision whose ECO changes metal
+masks only, and a low-power revision of the same function. Each pair has a
+base revision and an ECO revision, which adds the record reset bit
+CONTROL[4] (Kerry-CE ECO Revision). The documents in doc/ are the Kerry-CE
 Specification, Interface, Design Review, Integration Notes, ECO Revision and
 Release Notes.
 
@@ -19,45 +17,32 @@ Release Notes.
 
 ## Status
 
-The current state is release 1.3, which adds the spare revision of the
-115 MHz block (`kerry_ce_spare`, base layout with 124 spare clusters) and its
-record reset ECO as a change of metal and via masks only
-(`kerry_ce_spare_eco`), on release 1.0's outline. Release 1.3 was built
-and judged in two runs from clean clones of commit 4f1fade beside the
-project. Run R30 judged the 115 MHz pair with `make -j2 signoff
-SIGNOFF_GRADES="spare 115"`, in which the kernel stopped the spare pair's
-sign-off for memory, and the spare pair again from its own clean clone, with
-the same commands by hand (run R30 gives each command). Run R31 judged the
-125 MHz and compact pairs with `make -j2 signoff SIGNOFF_GRADES="125
-compact"`, on the layouts that R30 had rebuilt there to their release DEF
-files, and ran the kit's extra DRC rules on both spare layouts: 0 markers in
-862 rules on each. All eight levels ended SIGNOFF OPEN, with every check
-passed but their goals (latency, and die area at the compact levels), and
-every own check passed. CI (`.ci/run`), now in six parts side by side,
-passed from a clean clone of e33325b with an empty HOME in 10 min 42 s,
-nothing else running (36 min 29 s with the parts one after another, run
-R31). No flow file changed after
-4f1fade: later commits change documents, records, the picture,
-`runs/signoff.csv` and the landing check's make target. Open, with their
-causes in the Kerry-CE Release Notes:
+The current state is release 1.4, which adds the low-power revision of the
+115 MHz block, `kerry_ce_lp` and its ECO revision `kerry_ce_lp_eco`: the
+same function at every port, period and outline at 99.23 mW, against
+106.2 mW and a goal of 101.0 mW. Run R37 built and judged both in a clean
+clone beside the project (commits 43cd908 to 4daaa01): `kerry_ce_lp` is
+SIGNOFF OPEN on the latency goal alone; `kerry_ce_lp_eco` is SIGNOFF FAIL on
+the mutant check alone (listed below). The eight released levels stand as
+judged in runs R30 and R31; R37 rebuilt their DEF files identical. CI passed
+from a clean clone of 4daaa01 with an empty HOME in 14 min 39 s, beside the
+release run. Open, one line each (causes in the Kerry-CE Release Notes):
 
-- the compact die area goal of 3,340,000 um2: the outline is 63%, a die of
-  3,439,068 um2 (runs R22 to R26, a pending row in both compact levels)
-- the latency goal `bench_max_packer_latency_cycles` of at most 13, which
-  the one-bank records of DR-24 miss at 21 cycles (a pending row in each level)
+- `kerry_ce_lp_eco`: the mutant check's unmutated `both_resets` run with random reset values fails on its reader's RTL, while the bench and gate-level runs pass (R37, cause not found, a pending row)
+- `kerry_ce_lp_eco`: the kit's extra DRC rules not run on its final layout (R37 stopped the run on the first)
+- latency goal of 13 cycles: 21 in the one-bank records of DR-24, pending at all ten levels
+- compact die area goal: 3,439,068 um2 against 3,340,000 (runs R22 to R26)
+- the eight released levels not judged again in release 1.4 (time; DEF files rebuilt identical)
+- the power measures on the clock tree and on repair, taken back (runs R35, R36)
 - mutant survivors 4 and 113, which reach no port
 - metal density, which the chip top fills and checks
-- the scrub bubble request of DR-30, which the frozen RTL keeps
-- the kit's extra DRC rules, run by `make drc-extra` and not by `make signoff`
+- the scrub bubble request of DR-30, kept by the frozen RTL
+- the kit's extra DRC rules, run by `make drc-extra`, not by `make signoff`
 - the 115 MHz grade's release 1.0 flow settings, kept to hold its layouts
-- the 125 MHz ECO's frozen exceptions, which name cells of the base layout
-- the testbench's backpressure run, whose ready shaping and driver wake on
-  the same clock edge, so that simulators order them differently (a change to
-  the locked testbench, listed and not made)
-- the duplicates tool's pairs in the frozen RTL, constraints and latency probe,
-  the two ECO stages' write-out, and the floorplan check's own reading of the
-  macros, kept apart from the flow's spare regions so that the check does not
-  share the flow's code
+- the 125 MHz ECO's frozen exceptions, which name base-layout cells
+- the testbench's backpressure race (a change to the locked testbench, listed and not made)
+- repeated code in the frozen RTL, constraints, latency probe and ECO stages
+- 124 spare clusters against the plan's about 150
 
 ## Targets and results
 
@@ -94,7 +79,8 @@ rebuilt. The latency probe's figures are R15's (commit c9a9df3) on the same
 RTL. Clock figures are the project's clock check on sign-off's corner RC.
 
 The derivatives' figures that differ from the 115 MHz grade's, from their own
-runs (Kerry-CE Integration Notes, 125 MHz grade and Compact outline):
+runs (Kerry-CE Integration Notes, 125 MHz grade, Compact outline and Low-power
+revision):
 
 | level | setup, hold (ns) | insertion, skew slow (ns) | IR drop | power | die | ECO disturbance | verdict |
 |---|---|---|---|---|---|---|---|
@@ -102,10 +88,14 @@ runs (Kerry-CE Integration Notes, 125 MHz grade and Compact outline):
 | `kerry_ce_125_eco` | +0.166, +0.110 | 2.452, 0.457 | 0.116% | 117.7 mW | frozen | 0 moved, 5 removed (listed), 24 added, 61 nets, frozen 7 of 7 | OPEN, latency goal (R31) |
 | `kerry_ce_compact` | +0.164, +0.112 | 2.372, 0.517 | 0.092% | 108.8 mW | 3,439,068 um2, open against 3,340,000 | | OPEN, latency and die area goals (R31) |
 | `kerry_ce_compact_eco` | +0.164, +0.111 | 2.372, 0.514 | 0.092% | 108.8 mW | frozen | 0 moved, 0 removed, 14 added, 66 nets, frozen 7 of 7 | OPEN, latency and die area goals (R31) |
+| `kerry_ce_lp` (8.695 ns) | +0.198, +0.114 | 2.789, 0.476 | 0.110% | 99.23 mW, goal 101.0 met | 4,149,580 um2 | | OPEN, latency goal (R37) |
+| `kerry_ce_lp_eco` | +0.198, +0.115 | 2.789, 0.476 | 0.110% | 99.24 mW | frozen | 0 moved, 2 removed (listed), 20 added, 36 nets, frozen 7 of 7 | FAIL, mutant check's unmutated `both_resets` run (listed); latency goal open (R37) |
 
 Run R31 judged the 125 MHz and compact levels on the DEF files of R27 (MD5
 1d660623, 564dd010, 430fdcdd, 4832c527) and gave R27's figures; their
-extra-rule DRC is R21 and R28.
+extra-rule DRC is R21 and R28. The low-power levels' figures are run R37's
+(commit 4daaa01); their power by group and by measure is in the
+Kerry-CE Integration Notes, Low-power revision, and runs R32 to R36.
 
 ## Building and testing
 
@@ -114,11 +104,12 @@ The test command, which CI runs at every landing, is
     make ci
 
 It runs the function checks, the latency probe, synthesis and placement of
-the 115 MHz and compact outlines and of the spare revision with their
-checks, and the equivalence proof. `make signoff` builds, judges and hands off
-every level, `make drc-extra` runs the kit's extra DRC rules, and
-`GRADE=125`, `GRADE=compact` or `GRADE=spare` selects another pair of levels
-(Kerry-CE Integration Notes, Building).
+the 115 MHz and compact outlines and of the spare and low-power revisions
+with their checks, the low-power port-trace comparison and the equivalence
+proof. `make signoff` builds, judges and hands off every level, `make
+drc-extra` runs the kit's extra DRC rules, and `GRADE=125`, `GRADE=compact`,
+`GRADE=spare` or `GRADE=lp` selects another pair of levels (Kerry-CE
+Integration Notes, Building).
 
 ## Tools
 
