@@ -99,7 +99,7 @@ Results
 
 Run R37 built both low-power levels from a clean clone of the project beside
 it and judged them (record "R37 Release 1.4"). ``kerry_ce_lp`` ended SIGNOFF
-OPEN at commit 43cd908: 28 checks passed, and of the goals only the latency
+OPEN at commit 43cd908, and again with the same figures at 4daaa01: 28 checks passed, and of the goals only the latency
 goal is open, with the power goal met at 99.226 mW. The first ECO layout
 failed sign-off setup by 0.026 ns on the ready path, whose last two cells are
 the ECO's, and its frozen check named two removed cells that the
@@ -177,9 +177,13 @@ Open items
        beats of random data at 195.7 ns, just after the resets (run R37). The
        bench check's same run, the gate-level runs of the synthesized and final
        netlists from three random starts and from all ones, and the mutant
-       check of ``kerry_ce_lp`` pass. The random start values differ with the
-       set of registers, so a start that this RTL meets may expose a state
-       that the resets do not clear in that reading; this is not shown yet.
+       check of ``kerry_ce_lp`` pass. Run again by hand after R37, the check's
+       own build of that run failed with the simulator's seeds 1 and 3 and
+       passed with seed 2, and the ``kerry_ce_lp`` build passed with seeds 1
+       and 3: the failure follows the random start values, which differ with
+       the set of registers, so a start that this RTL meets may expose a
+       state that the resets do not clear in that reading; this is not shown
+       yet.
        A pending row lists it; the level is not signed off.
    * - extra DRC rules of ``kerry_ce_lp_eco``
      - Not run on the final ECO layout: the run on the first ECO layout was

@@ -3,8 +3,9 @@ R37 sign-off excerpts
 =====================
 
 Lines of the sign-off command's runs on the low-power levels in run R37
-(clone rel14; ``kerry_ce_lp`` at commit 43cd908, ``kerry_ce_lp_eco`` at
-commit 4daaa01): the verdict line from the run's log, and from each level's
+(clone rel14; both levels' runs at commit 4daaa01, the base level's second
+run, whose report the hand-off set names; its first, at 43cd908, gave the
+same figures): the verdict line from the run's log, and from each level's
 report.json the goals, the frozen items of the ECO level, the worst setup path
 of the functional mode at the slow corner, the worst hold paths at the fast
 corner, the power and IR drop items, and the DRC, LVS and antenna items (main

@@ -48,7 +48,8 @@ under /var/cache), and rebuilt the eight released levels' layouts there.
        ``make eco-handoff``; ``signoff run signoff/kerry_ce_lp.toml -j 5
        --record`` again, because the rebuilt GDS (same DEF) no longer had the
        hash that the first base report named, then ``make handoff``
-     - ``kerry_ce_lp_eco``: SIGNOFF FAIL, 28 passed, failed: mutants (the
+     - ``kerry_ce_lp``, second run: SIGNOFF OPEN, 28 passed, the same figures
+       (99.226 mW, setup +0.198 ns, hold +0.1145 ns). ``kerry_ce_lp_eco``: SIGNOFF FAIL, 28 passed, failed: mutants (the
        check's unmutated run of ``+test=both_resets +verilator+rand+reset+2``
        on the RTL as its reader takes it gave output beats of random data at
        195.7 ns), the latency goal open, setup +0.198 ns, hold +0.115 ns,
@@ -74,10 +75,12 @@ under /var/cache), and rebuilt the eight released levels' layouts there.
        (115 MHz), 1d660623, 564dd010 (125 MHz), 430fdcdd, 4832c527
        (compact), db552dc6, a9f63dbe (spare). They were not judged again.
 
-The base level's sign-off ran at commit 43cd908 and the ECO level's at
-64380d3; the two commits differ in ``signoff/kerry_ce_lp_eco.toml`` alone,
-which the base level does not read. The hand-off manifests name 64380d3,
-with ``runs/signoff.csv`` changed by the base level's ``--record``.
+Both levels' final sign-off runs and both hand-off sets are at commit
+4daaa01; the hand-off manifests name it, with ``runs/signoff.csv`` changed
+by the runs' ``--record``. Both hand-off sets' timing checks matched sign-off
+in all 16 figures of each. After R37, the mutant check's own build of the failing
+run was run again by hand: it failed with the simulator's seeds 1 and 3 and
+passed with seed 2, and the ``kerry_ce_lp`` build passed with seeds 1 and 3.
 
 The eight released levels' DEF files were rebuilt at commits 43cd908 and
 64380d3. Commit 4daaa01 changed the ECO stage and the shared settings file

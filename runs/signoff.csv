@@ -101,6 +101,40 @@ kerry_ce_eco,setup_slack_ns,0.263021
 kerry_ce_eco,synth_cells,72294
 kerry_ce_eco,timed_endpoints,41506
 kerry_ce_eco,wire_length_um,6.63295e+06
+kerry_ce_lp,bench_bytes_per_cycle,3.203
+kerry_ce_lp,bench_cycles,15825
+kerry_ce_lp,bench_latency_cycles,16
+kerry_ce_lp,bench_packer_latency_cycles,12
+kerry_ce_lp,cell_area_um2,1.34195e+06
+kerry_ce_lp,core_area_um2,4.05997e+06
+kerry_ce_lp,die_area_um2,4.14958e+06
+kerry_ce_lp,excepted_endpoints,7820
+kerry_ce_lp,exceptions,18
+kerry_ce_lp,hold_slack_ns,0.114496
+kerry_ce_lp,max_delays_ns,8.695
+kerry_ce_lp,period_ns,8.695
+kerry_ce_lp,power_mw,99.2256
+kerry_ce_lp,setup_slack_ns,0.197817
+kerry_ce_lp,synth_cells,72592
+kerry_ce_lp,timed_endpoints,41570
+kerry_ce_lp,wire_length_um,6.80718e+06
+kerry_ce_lp_eco,bench_bytes_per_cycle,3.203
+kerry_ce_lp_eco,bench_cycles,15825
+kerry_ce_lp_eco,bench_latency_cycles,16
+kerry_ce_lp_eco,bench_packer_latency_cycles,12
+kerry_ce_lp_eco,cell_area_um2,1.34217e+06
+kerry_ce_lp_eco,core_area_um2,4.05997e+06
+kerry_ce_lp_eco,die_area_um2,4.14958e+06
+kerry_ce_lp_eco,excepted_endpoints,7822
+kerry_ce_lp_eco,exceptions,18
+kerry_ce_lp_eco,hold_slack_ns,0.114496
+kerry_ce_lp_eco,max_delays_ns,8.695
+kerry_ce_lp_eco,period_ns,8.695
+kerry_ce_lp_eco,power_mw,99.2395
+kerry_ce_lp_eco,setup_slack_ns,0.197817
+kerry_ce_lp_eco,synth_cells,72741
+kerry_ce_lp_eco,timed_endpoints,41576
+kerry_ce_lp_eco,wire_length_um,6.81121e+06
 kerry_ce_spare,bench_bytes_per_cycle,3.203
 kerry_ce_spare,bench_cycles,15825
 kerry_ce_spare,bench_latency_cycles,16
