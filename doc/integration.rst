@@ -1791,6 +1791,10 @@ make waits for the others and ``make ci`` fails.
        parts side by side, beside the release run's ECO build and DRC
      - 14 min 39 s
      - R37
+   * - the same from a clean clone of commit 69d6c85, beside one
+       extra-rule DRC run
+     - 9 min 41 s
+     - R37
    * - ``.ci/run`` from a clean clone of commit 86890cf, empty HOME, parts
        one after another, beside two extra-rule DRC runs on one core each
      - 36 min 29 s
