@@ -187,9 +187,11 @@ Open items
        A pending row lists it; the level is not signed off.
    * - extra DRC rules of ``kerry_ce_lp_eco``
      - Not run on the final ECO layout: the run on the first ECO layout was
-       stopped when the layout was replaced, and the run on the final one
-       was stopped for memory beside two sign-offs. ``make drc-extra-eco
-       GRADE=lp`` runs it.
+       stopped when the layout was replaced, the first run on the final one
+       was stopped for memory beside two sign-offs, and a second, on six
+       cores, was stopped unfinished after 24 minutes for lack of time (its
+       maximal rule set had passed with 0 errors, the other parts had not
+       ended). ``make drc-extra-eco GRADE=lp`` runs it.
    * - latency goal
      - Open at all ten levels (design review DR-24); the low-power levels give
        the base RTL's port traces and so its 21 cycles.

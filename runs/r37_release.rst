@@ -59,7 +59,10 @@ under /var/cache), and rebuilt the eight released levels' layouts there.
        5d9e9d8f. ``kerry_ce_lp_eco``: the run on the first ECO layout was
        stopped when that layout was replaced, and a run on the final one
        (``make drc-extra-eco``) was stopped after 30 minutes when two
-       sign-offs and it left 6 GB of memory; not run
+       sign-offs and it left 6 GB of memory, and a second on six cores
+       (``DRC_CORES=6``) was stopped unfinished after 24 minutes for lack of
+       time, with its maximal rule set passed (0 errors) and the other parts
+       not ended; not run to its end
    * - ``make port-traces-test GRADE=lp``
      - the same values in the same cycles at every port: 181,427 sampled
        edges of the base pair and 194,452 of the ECO pair on the twelve
