@@ -279,6 +279,9 @@ report_stage eco_placed
 # the ECO did not touch are kept from repair, so that it only changes new cells
 # and adds buffers on touched nets; the buffers are legalized with the start
 # cells locked, and their nets are routed again.
+if {$eco_repair_timing && !$eco_repair_design} {
+  error "eco: eco_repair_timing sizes within the net repair, which eco_repair_design turns on"
+}
 if {$eco_repair_design} {
   set held {}
   foreach inst $start_cells {
