@@ -209,9 +209,16 @@ Open items
    * - insertion delay
      - 0.4 ns longer than release 1.0's, from the second gate level of the
        gated registers; within the 3.0 ns limit.
+   * - frozen exceptions of ``kerry_ce_lp_eco``
+     - Like those of ``kerry_ce_125_eco``, they name the two cells that the
+       ECO removes (``remap50605``, ``remap50606``) by the layout's own names;
+       a base layout rebuilt with other names needs the list renewed, and the
+       frozen check fails until it is.
    * - repeated code
      - The port trace's port list repeats the block's, as a bound module's
-       must; the earlier repeats stay as in release 1.3.
+       must, and the low-power grade's source copy in ``grades.mk`` repeats
+       the ECO revision's copy in ``eco/eco.mk`` (copy, patch, design
+       description); the earlier repeats stay as in release 1.3.
    * - earlier items
      - The compact die area goal, the compact corridor weights, the
        testbench race in the backpressure run, mutant survivors 4 and 113

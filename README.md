@@ -39,7 +39,7 @@ release run, and of 69d6c85 in 9 min 41 s. Open, one line each (causes in the Ke
 - the scrub bubble request of DR-30, kept by the frozen RTL
 - the kit's extra DRC rules, run by `make drc-extra`, not by `make signoff`
 - the 115 MHz grade's release 1.0 flow settings, kept to hold its layouts
-- the 125 MHz ECO's frozen exceptions, which name base-layout cells
+- the frozen exceptions of the 125 MHz and low-power ECO levels, which name base-layout cells
 - the testbench's backpressure race (a change to the locked testbench, listed and not made)
 - repeated code in the frozen RTL, constraints, latency probe and ECO stages
 - 124 spare clusters against the plan's about 150
