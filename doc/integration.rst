@@ -1795,6 +1795,10 @@ make waits for the others and ``make ci`` fails.
        extra-rule DRC run
      - 9 min 41 s
      - R37
+   * - the same from a clean clone of commit 26603f4, beside a 125 MHz
+       rebuild
+     - 13 min 20 s
+     - R37
    * - ``.ci/run`` from a clean clone of commit 86890cf, empty HOME, parts
        one after another, beside two extra-rule DRC runs on one core each
      - 36 min 29 s

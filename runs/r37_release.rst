@@ -87,7 +87,10 @@ passed with seed 2, and the ``kerry_ce_lp`` build passed with seeds 1 and 3.
 
 The eight released levels' DEF files were rebuilt at commits 43cd908 and
 64380d3. Commit 4daaa01 changed the ECO stage and the shared settings file
-with a setting that is off in every released grade; the released layouts
-were not rebuilt after it.
+with a setting that is off in every released grade, and 87ee3ce added a check
+of that setting. At commit 26603f4 the 125 MHz pair, the one released grade
+whose ECO stage runs the changed net repair, was rebuilt in the same clone
+(``make eco GRADE=125``) to the same DEF files, 1d660623 and 564dd010; the
+other three released pairs were not rebuilt after 64380d3.
 
 Excerpts of the sign-off reports are in record "R37 sign-off excerpts".

@@ -26,7 +26,7 @@ SIGNOFF OPEN on the latency goal alone; `kerry_ce_lp_eco` is SIGNOFF FAIL on
 the mutant check alone (listed below). The eight released levels stand as
 judged in runs R30 and R31; R37 rebuilt their DEF files identical. CI passed
 from clean clones with an empty HOME: of 4daaa01 in 14 min 39 s beside the
-release run, and of 69d6c85 in 9 min 41 s. Open, one line each (causes in the Kerry-CE Release Notes):
+release run, of 69d6c85 in 9 min 41 s, and of 26603f4 in 13 min 20 s. Open, one line each (causes in the Kerry-CE Release Notes):
 
 - `kerry_ce_lp_eco`: the mutant check's unmutated `both_resets` run with random reset values fails on its reader's RTL, while the bench and gate-level runs pass (R37, cause not found, a pending row)
 - `kerry_ce_lp_eco`: the kit's extra DRC rules not run on its final layout (R37 stopped the run on the first)
