@@ -218,7 +218,10 @@ Open items
      - The port trace's port list repeats the block's, as a bound module's
        must, and the low-power grade's source copy in ``grades.mk`` repeats
        the ECO revision's copy in ``eco/eco.mk`` (copy, patch, design
-       description); the earlier repeats stay as in release 1.3.
+       description); the earlier repeats stay as in release 1.3. The ECO
+       antenna test's route option (``-skip_antennas``) stands in
+       ``flow/eco_metal.tcl`` beside the older ``-bridge_antennas``, not in
+       the router's hook in tools/.
    * - earlier items
      - The compact die area goal, the compact corridor weights, the
        testbench race in the backpressure run, mutant survivors 4 and 113
