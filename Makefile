@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-layout function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
+.PHONY: ci ci-eco-function ci-layout function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
 
 # Every target works on one pair of levels, GRADE=115 (the default), GRADE=125
 # or GRADE=compact; CI and the whole sign-off take every pair.
@@ -15,10 +15,14 @@ SIGNOFF_FLAGS ?=
 # bounds on the beats in flight, flow through placement, early constraints, equivalence.
 # The parts write folders of their own (each grade has its build folder, each sign-off
 # run its --out), so they run side by side; each part runs its steps one after another.
-CI_PARTS := function eco-function ci-layout $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
+CI_PARTS := function ci-eco-function ci-layout $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
 
 ci:
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
+
+# the ECO revision's function, then both revisions' runs from random starts, which use its sources
+ci-eco-function:
+	$(MAKE) -j1 eco-function reset-starts
 
 ci-layout:
 	$(MAKE) -j1 latency_probe flow-ci early equivalence
@@ -30,12 +34,13 @@ ci-layout:
 # check and the early sign-off.
 # The low-power revision has sources of its own: CI runs the testbench and
 # coverage on them, places them, and compares its port traces with the base
-# RTL's on every testbench run, with the comparison seen to fail once.
+# RTL's on every testbench run, with the comparison seen to fail once, and
+# runs both revisions from random starts, with a lost reset seen to fail.
 LAYOUT_GRADES := compact spare
 SOURCE_GRADES := lp
 CI_GRADE_STEPS := function eco-function FUNCTION_CHECKS=lock,design,bench,coverage
 CI_LAYOUT_GRADE_STEPS := function eco-function flow-ci early FUNCTION_CHECKS=lock,design
-CI_SOURCE_GRADE_STEPS := function eco-function flow-ci early port-traces-test FUNCTION_CHECKS=lock,design,bench,coverage
+CI_SOURCE_GRADE_STEPS := function eco-function flow-ci early port-traces-test reset-starts-test FUNCTION_CHECKS=lock,design,bench,coverage
 
 ci-grade-%:
 	$(MAKE) -j1 GRADE=$* $(if $(filter $*,$(LAYOUT_GRADES)),$(CI_LAYOUT_GRADE_STEPS),$(if $(filter $*,$(SOURCE_GRADES)),$(CI_SOURCE_GRADE_STEPS),$(CI_GRADE_STEPS)))
@@ -125,3 +130,4 @@ include tools/latency_probe.mk
 include tests/latency_probe.mk
 include tools/port_trace.mk
 include tests/port_trace.mk
+include tests/reset_start.mk
