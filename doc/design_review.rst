@@ -9,8 +9,9 @@ followed. DR-18 to DR-23 record where the Kerry-CE Specification departs from
 the plan, each with the case that made the plan's rule fail, and DR-24 comes
 from the latency derivation in the specification. DR-31 comes from the review
 of the compact outline plan, DR-32 to DR-34 from the review of the
-metal-only ECO plan, and DR-35 to DR-39 from the review of the power recovery
-plan. A finding stays open until
+metal-only ECO plan, DR-35 to DR-39 from the review of the power recovery
+plan, and DR-40 from the low-power ECO level's mutant check in release 1.4.
+A finding stays open until
 its covering test or run passes. Testbench runs are named by their plusarg.
 Every run named below passes on the RTL of the release that the README
 names; flow items name the run record in runs/.
@@ -411,3 +412,25 @@ names; flow items name the run record in runs/.
        of the ECO's new cells with every start cell held.
      - sign-off setup of ``kerry_ce_lp`` (+0.198 ns) and ``kerry_ce_lp_eco``
        (run R37)
+   * - DR-40
+     - From a two-state random start in which the synchronized core reset is
+       low from time zero, a simulator gives that reset no falling edge, so
+       the flip-flops behind clock gates that stay shut through the reset keep
+       their random values: with ``+test=both_resets
+       +verilator+rand+reset+2`` and some seeds, ``u_chain.s4_valid`` is 1
+       and ``u_link.s5_c0_ok`` 1101 when the reset ends, with
+       ``advance_clk`` still, and the block sends beats of random data just
+       after the resets. Silicon clears those flip-flops by the reset's
+       level. The seed decides the run at every level, and the mutant check
+       of ``kerry_ce_lp_eco`` met a failing one.
+     - low
+     - None in the RTL: the released levels keep their layouts, and the
+       low-power revision keeps release 1.0's reset. The runs from random
+       starts are judged in a build that gives such a reset its edge at time
+       zero, as a four-state start does. Opening every clock gate while the
+       reset is held would let any simulator show the reset acting; a later
+       RTL revision may take it, at the cost of the gated registers' clock
+       during reset.
+     - ``make reset-starts`` (40 of 40 seeds on the base, low-power and both
+       ECO revisions) and ``make reset-starts-test`` (a lost packer reset
+       fails 32 of 40), run R38

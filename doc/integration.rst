@@ -1629,10 +1629,18 @@ path, and hold +0.115 ns; power 99.24 mW, IR drop 0.110%, clock as the base.
 The level ended SIGNOFF FAIL in run R37 on the mutant check alone: its run of
 ``+test=both_resets +verilator+rand+reset+2`` without a mutant, on the RTL as
 the check's own reader takes it, saw output beats of random data at 195.7 ns,
-just after the resets, while the bench check's same run and the gate-level
-runs of both netlists from three random starts and from all ones passed. The
-cause is not found yet; the item is listed (Kerry-CE Release Notes, release
-1.4).
+just after the resets. Run R38 found the cause in the check's simulation, not
+in the block: from two-state random start values the synchronized core reset
+can be low from time zero and then has no falling edge, so the flip-flops
+behind clock gates that stay shut through the reset keep their start values,
+which silicon clears by the reset's level; the simulator's seed decides the
+run at every level, the release 1.0 RTL included (design review DR-40). The
+item is a ``tool:`` row of ``signoff/pending``, ``make reset-starts`` runs
+the same run from 40 seeds with the reset's edge given at time zero and
+passes on every revision, and the level ended SIGNOFF OPEN in R38, with the
+kit's extra DRC rules passed on its final layout (0 markers in 862 rules).
+A chip team that simulates the block from two-state random values should
+give a reset that starts low its edge at time zero in the same way.
 
 Building
 ========
@@ -1729,6 +1737,13 @@ revision).
    * - ``make port-traces-test GRADE=lp``
      - the same comparison on a trace with one value changed, which must fail
        at that run, cycle and port
+   * - ``make reset-starts``
+     - the testbench's runs with random start values from seeds 1 to 40
+       (``RESET_START_SEEDS``) on the grade's RTL and its ECO revision, built
+       so that a reset low from time zero acts (design review DR-40)
+   * - ``make reset-starts-test``
+     - the same runs on a copy of the RTL without the reset of the packer's
+       ``occupancy``, which must fail
    * - ``make eco-unequal GRADE=spare``
      - the sign-off command's equivalence check of the ECO's netlist against
        the unpatched RTL's synthesis, which must fail
@@ -1760,10 +1775,15 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
 - the low-power revision's port traces against the base RTL's on every
   testbench run, for both revisions, and the comparison seen to fail on a
   changed trace,
+- the testbench's random-start run from 40 simulator seeds on both 115 MHz
+  and both low-power revisions, built so that a reset low from time zero
+  acts, and on the low-power RTL with one register's reset taken out, which
+  must fail (``make reset-starts``, ``make reset-starts-test``),
 - the equivalence proof of the placed netlist against the RTL.
 
 These run in seven parts side by side: the 115 MHz base function checks, its
-ECO revision's function checks, the 115 MHz layout steps in the order above,
+ECO revision's function checks followed by both revisions' runs from random
+starts, the 115 MHz layout steps in the order above,
 and one part for each other grade. Each part runs its steps one after
 another and writes folders that no other part writes (each grade has its
 build folder, each sign-off run its own output folder); if a part fails,

@@ -69,6 +69,15 @@ Changes
        it; the repair aims at the gate farthest from the net's diodes, and a
        violation left after three rounds stops the stage.
      - commit 61cd8ef
+   * - runs from random starts
+     - ``make reset-starts`` runs the testbench's random-start run
+       (``+test=both_resets +verilator+rand+reset+2``) from simulator seeds 1
+       to 40 on a grade's RTL and its ECO revision, in a build that gives a
+       reset low from time zero its edge; ``make reset-starts-test`` must see
+       it fail with one register's reset taken out. Both are in CI. They
+       stand in for the mutant check's run without a mutant, which the
+       simulator's seed decides (design review DR-40).
+     - commit ba59156, run R38
    * - documents
      - The README is short again, with one line for each open item; project
        files speak of repeated code alone.
@@ -109,13 +118,38 @@ in this grade (commit 4daaa01), the configuration names the two cells, and
 of 7, but ended SIGNOFF FAIL on the mutant check alone: its run of
 ``+test=both_resets +verilator+rand+reset+2`` without a mutant, on the RTL as
 the check's own reader takes it, saw output beats of random data at 195.7 ns,
-just after the resets. The bench check's same run and the gate-level runs of
-both netlists from three random starts and from all ones pass, and
-``kerry_ce_lp`` passes the mutant check; the cause is not found yet, and the
-item is listed in ``signoff/pending``. The eight released levels' DEF files rebuilt identical in the
-same clone; they were not judged again.
+just after the resets.
 
-.. list-table:: Low-power revision, run R37
+Run R38 found the cause (record "R38 Release 1.4: runs from random starts,
+and the release run's parts"; design review DR-40). The run starts from
+random two-state values, in which the synchronized core reset can be low
+from time zero; the simulator then gives it no falling edge, so the
+flip-flops behind clock gates that stay shut through the reset keep their
+random values (the stage 4 and 5 tokens on ``advance_clk``), where silicon
+clears them by the reset's level. The simulator's seed decides the run at
+every level: the check's own builds fail it with seeds 5 and 20 on the
+release 1.0 RTL and with seed 10 on ``kerry_ce_lp``, and it passed at the
+released levels with seed 1 by the draw of start values. Built so that such a
+reset gets its edge at time zero, the run passes from all 40 seeds on the
+base, low-power and both ECO revisions, and fails from 32 of 40 with the
+packer's occupancy reset taken out; ``make reset-starts`` and ``make
+reset-starts-test`` run this, in CI too, and the mutant item of
+``kerry_ce_lp_eco`` is a ``tool:`` row of ``signoff/pending``.
+
+R38 then judged eight levels again at commit ba59156 in R37's clone, in
+parts (its record), and every layout there rebuilt to its released DEF file.
+All eight ended SIGNOFF OPEN with the figures of runs R30, R31 and R37:
+``kerry_ce``, ``kerry_ce_125`` and ``kerry_ce_lp`` on the latency goal,
+``kerry_ce_compact`` on the latency and die area goals, the three ECO levels
+of these grades likewise with 29 checks passed, and ``kerry_ce_lp_eco`` on
+the latency goal and its mutant check's ``tool:`` row, with 28 passed. The
+kit's extra DRC rules passed on the final low-power ECO layout (0 markers in
+862 rules). The sign-off of ``kerry_ce_eco`` was killed once for lack of
+memory, beside three other heavy runs, and passed on its second run. The
+spare pair was rebuilt to its released DEF files but not judged again, for
+lack of time; it is listed below.
+
+.. list-table:: Low-power revision, runs R37 and R38
    :header-rows: 1
    :widths: 40 30 30
 
@@ -142,7 +176,7 @@ same clone; they were not judged again.
      - 0 markers, LVS passed, 0 nets
    * - DRC with the kit's extra rules
      - 0 markers in 862 rules (6,292 s, on the GDS of the same DEF)
-     - not run on the final layout: the run on the first ECO layout was stopped when that layout was replaced, and the second was stopped for memory beside two sign-offs
+     - 0 markers in 862 rules (6,973 s, run R38 on the final layout)
    * - cells, cell area, wire
      - 72,592 synthesized; 1,341,950 um2; 6,807,180 um
      - 72,741 synthesized; 1,342,200 um2; 6,811,200 um
@@ -172,34 +206,29 @@ Open items
    * - Item
      - Cause and state
    * - mutant check of ``kerry_ce_lp_eco``
-     - Its run of ``+test=both_resets +verilator+rand+reset+2`` without a
-       mutant, on the RTL as the check's own reader takes it, gives output
-       beats of random data at 195.7 ns, just after the resets (run R37). The
-       bench check's same run, the gate-level runs of the synthesized and final
-       netlists from three random starts and from all ones, and the mutant
-       check of ``kerry_ce_lp`` pass. Run again by hand after R37, the check's
-       own build of that run failed with the simulator's seeds 1 and 3 and
-       passed with seed 2, and the ``kerry_ce_lp`` build passed with seeds 1
-       and 3: the failure follows the random start values, which differ with
-       the set of registers, so a start that this RTL meets may expose a
-       state that the resets do not clear in that reading; this is not shown
-       yet.
-       A pending row lists it; the level is not signed off.
-   * - extra DRC rules of ``kerry_ce_lp_eco``
-     - Not run on the final ECO layout: the run on the first ECO layout was
-       stopped when the layout was replaced, the first run on the final one
-       was stopped for memory beside two sign-offs, and a second, on six
-       cores, was stopped unfinished after 24 minutes for lack of time (its
-       maximal rule set had passed with 0 errors, the other parts had not
-       ended). ``make drc-extra-eco GRADE=lp`` runs it.
+     - Open as the check's (a ``tool:`` row): its run without a mutant starts
+       from random two-state values, and its simulator gives a reset that is
+       low from time zero no edge, so the flip-flops behind clock gates that
+       stay shut through the reset keep their start values; with seed 1 this
+       fails at this level, with other seeds at every level (run R38).
+       ``make reset-starts`` stands in, from 40 seeds in a build that gives
+       the reset its edge, and passes on every revision. The level is not
+       signed off.
+   * - reset of the gated registers in simulation
+     - The RTL leaves the clock gates to their enables during reset, so any
+       simulation from two-state start values needs the reset's edge at time
+       zero to clear the gated registers (design review DR-40); opening the
+       gates while the reset is held would remove the need, and is left to a
+       later RTL revision.
    * - latency goal
      - Open at all ten levels (design review DR-24); the low-power levels give
        the base RTL's port traces and so its 21 cycles.
-   * - released levels
-     - The eight released levels were not judged again in release 1.4 for
-       lack of time in the release run; R37 rebuilt their DEF files to the
-       MD5 of runs R30 and R31, and no file that their sign-off reads changed
-       except ``signoff/pending``, which gained the low-power rows alone.
+   * - spare pair
+     - ``kerry_ce_spare`` and ``kerry_ce_spare_eco`` were not judged again in
+       release 1.4, for lack of time in the release run: R38 rebuilt their
+       DEF files to the MD5 of run R30 (db552dc6, a9f63dbe) at commit
+       ba59156, and no file that their sign-off reads changed except
+       ``signoff/pending``, in rows of other levels.
    * - clock tree and repair measures
      - Taken back (runs R35, R36): fuller leaves saved 0.43 mW against an
        estimate of 1 mW, the tree without buf_16 saved 0.81 mW but made a head

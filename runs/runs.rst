@@ -9,8 +9,8 @@ sign-off command on extracted parasitics. Cell counts are those of synthesis,
 buffers and ties included. Each run has a short record beside this file (R3, R4 and R8 share one, and so do R17 to R19 and R22 to R26).
 R27 and R28 have one record, with R27's sign-off excerpts beside it, and so
 do R30 and its excerpts, and R31 and its excerpts; R29 has its own record.
-R32 has one record, R33 to R36 share one, and R37 has one with its
-sign-off excerpts.
+R32 has one record, R33 to R36 share one, R37 has one with its
+sign-off excerpts, and so does R38.
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -396,6 +396,15 @@ layout, has a record of its own.
      - 0
      - 0 (main rules, both); 0 in 862 rules (base)
      - 99.23 and 99.24 mW; DEF 5d9e9d8f, ECO dcd9b9a7; the eight released DEF files rebuilt identical
+   * - R38
+     - release 1.4 at commit ba59156 in R37's clone, in parts: ``make -j2 signoff SIGNOFF_GRADES="lp 125"``, ``make signoff`` of the 115 MHz and compact pairs (the 115 MHz ECO sign-off killed for memory once and run again), ``make drc-extra-eco GRADE=lp``; the spare pair rebuilt, not judged; runs from random starts
+     - GDS; eight levels SIGNOFF OPEN (goals; ``kerry_ce_lp_eco`` also its mutant check's ``tool:`` row), own checks passed
+     - sign-off as R30, R31 and R37
+     - 0
+     - sign-off as R30, R31 and R37
+     - 0
+     - 0 (main rules, eight levels); 0 in 862 rules (low-power ECO)
+     - all ten DEF files rebuilt identical; figures as before
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
