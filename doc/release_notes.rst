@@ -212,7 +212,7 @@ Open items
        stay shut through the reset keep their start values; with seed 1 this
        fails at this level, with other seeds at every level (run R38).
        ``make reset-starts`` stands in, from 40 seeds in a build that gives
-       the reset its edge, and passes on every revision. The level is not
+       the reset its edge, and passes on the 115 MHz and low-power revisions. The level is not
        signed off.
    * - reset of the gated registers in simulation
      - The RTL leaves the clock gates to their enables during reset, so any

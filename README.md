@@ -28,8 +28,8 @@ row; the spare
 pair was rebuilt to its released DEF files but not judged again. The mutant
 check's miss on `kerry_ce_lp_eco` in R37 is the check's (a reset low from
 time zero gets no edge in its simulator, so the seed decides the run at
-every level); `make reset-starts` stands in, passing from 40 seeds on every
-revision. CI passed from a clean clone of ba59156 with an empty HOME in
+every level); `make reset-starts` stands in, passing from 40 seeds on the
+115 MHz and low-power RTL and their ECO revisions. CI passed from a clean clone of ba59156 with an empty HOME in
 14 min 6 s, beside the release run's hand-offs. Open, one line each (causes in the Kerry-CE Release Notes):
 
 - `kerry_ce_spare` and `kerry_ce_spare_eco` not judged again in release 1.4 (time; DEF files rebuilt identical in R38)
