@@ -1637,7 +1637,7 @@ which silicon clears by the reset's level; the simulator's seed decides the
 run at every level, the release 1.0 RTL included (design review DR-40). The
 item is a ``tool:`` row of ``signoff/pending``, ``make reset-starts`` runs
 the same run from 40 seeds with the reset's edge given at time zero and
-passes on the 115 MHz and low-power revisions and the level ended SIGNOFF OPEN in R38, with the
+passes on the 115 MHz and low-power revisions, and the level ended SIGNOFF OPEN in R38, with the
 kit's extra DRC rules passed on its final layout (0 markers in 862 rules).
 A chip team that simulates the block from two-state random values should
 give a reset that starts low its edge at time zero in the same way.
