@@ -24,12 +24,9 @@ $(RESET_START_DIR)/eco_revision/sim/Vkerry_ce_tb: $(ECO_SOURCES) $(RESET_START_S
 	@mkdir -p $(@D)
 	$(call build_bench,$(ECO_SOURCES),$(@D),$(RESET_START_DIR)/eco_revision/build.log,,$(RESET_START_OPTIONS))
 
-# $(call reset_start_runs,NAME,DESIGN)
-define reset_start_runs
-	rm -rf $(RESET_START_DIR)/$(1)/runs
-	python3 scripts/reset_starts.py run $(RESET_START_DIR)/$(1)/sim/Vkerry_ce_tb --design $(2) \
-	  --out $(RESET_START_DIR)/$(1)/runs --seeds $(RESET_START_SEEDS) --jobs 4
-endef
+# $(call reset_start_runs,NAME,DESIGN): a fresh runs folder, then the runs
+reset_start_runs = rm -rf $(RESET_START_DIR)/$(1)/runs && python3 scripts/reset_starts.py run \
+  $(RESET_START_DIR)/$(1)/sim/Vkerry_ce_tb --design $(2) --out $(RESET_START_DIR)/$(1)/runs --seeds $(RESET_START_SEEDS) --jobs 4
 
 reset-starts: $(RESET_START_DIR)/revision/sim/Vkerry_ce_tb $(RESET_START_DIR)/eco_revision/sim/Vkerry_ce_tb
 	$(call reset_start_runs,revision,$(GRADE_DESIGN))
@@ -44,8 +41,6 @@ $(RESET_START_DIR)/lost_reset/sim/Vkerry_ce_tb: $(RESET_START_DIR)/lost_reset/sr
 	$(call build_bench,$<,$(@D),$(RESET_START_DIR)/lost_reset/build.log,,$(RESET_START_OPTIONS))
 
 reset-starts-test: reset-starts $(RESET_START_DIR)/lost_reset/sim/Vkerry_ce_tb
-	rm -rf $(RESET_START_DIR)/lost_reset/runs
-	! python3 scripts/reset_starts.py run $(RESET_START_DIR)/lost_reset/sim/Vkerry_ce_tb --design $(RESET_START_DIR)/lost_reset/src/design.json \
-	  --out $(RESET_START_DIR)/lost_reset/runs --seeds $(RESET_START_SEEDS) --jobs 4 > $(RESET_START_DIR)/lost_reset.log 2>&1
+	! ( $(call reset_start_runs,lost_reset,$(RESET_START_DIR)/lost_reset/src/design.json) ) > $(RESET_START_DIR)/lost_reset.log 2>&1
 	tail -3 $(RESET_START_DIR)/lost_reset.log
 	grep -q '^reset starts: failed: ' $(RESET_START_DIR)/lost_reset.log
