@@ -654,7 +654,8 @@ match needs 80.
 The formatter receives one packet per record and one per File Mark, each
 ended by tlast. A core reset can cut an open packet without tlast, so the
 formatter must drop a packet that is open when the block is reset, and the
-DMA buffer must resend a record that was being accepted. The decoder state
+DMA buffer must send again every record whose packet's tlast beat had not
+been taken. The decoder state
 (history and scheme) runs across packets until the next Reset 1.
 
 Register port and resets
@@ -675,12 +676,14 @@ inside the block.
      - Release
      - After the release
    * - ``core_rst_n``
-     - 100 ns, which is 5 reg_clk or 12 core_clk cycles
+     - ``core_rst_n`` must be held for at least 100 ns and at least 5
+       reg_clk cycles
      - two-flop synchronizer, two more core_clk cycles
      - clear pass of 256 core_clk cycles, ``s_axis_tready`` high within 260
        core_clk cycles with ENABLE at 1
    * - ``reg_rst_n``
-     - 60 ns, which is 3 reg_clk or 7 core_clk cycles
+     - ``reg_rst_n`` must be held for at least 60 ns and at least 3 reg_clk
+       cycles
      - two-flop synchronizer, two more reg_clk cycles
      - register port idle
 

@@ -330,7 +330,8 @@ write to STATUS is ignored. Every access is acknowledged.
      - [15:0]
      - rw
      - 2048
-     - Fallback window in input bytes. 0 disables the fallback.
+     - Fallback window in input bytes. 0 disables the fallback. 1 to 4 are
+       not allowed.
    * - 2
      - MARGIN
      - [15:0]
@@ -485,8 +486,8 @@ the logic behind it is in reset.
        (next position 0), the floor (0, active), the scheme state and every
        register of the register map to its reset value. Pending requests are
        dropped. ``s_axis_tready`` and ``m_axis_tvalid`` are low. An open output
-       packet ends without tlast, and a record that was being accepted is
-       lost. The SRAM contents are not reset, and the clear pass follows the
+       packet ends without tlast, and every record whose packet's tlast beat
+       has not been taken is lost. The SRAM contents are not reset, and the clear pass follows the
        release. The reg_clk side is not reset. An access in flight waits and
        is performed after the core leaves reset, unless the host has already
        seen its acknowledge. An access performed before the reset loses its
@@ -498,7 +499,8 @@ the logic behind it is in reset.
        the request low, and the access is then performed once or not at all,
        never with reset values, because the held address, write flag and data
        have no reset and the core captures them only once. The core registers
-       and both streams are not affected.
+       and both streams are not affected. reg_clk may stop while reg_rst_n is
+       held low.
    * - both
      - The effects of both. After the release the stream starts with Reset 1
        and Scheme 1, and the register port starts idle.
@@ -514,8 +516,8 @@ A reset must be held until every synchronizer and handshake that crosses out
 of its domain has cleared. The counts below include one extra edge for the
 possible metastable first stage of each two-flop synchronizer.
 
-``core_rst_n`` must be held for at least 100 ns, 5 reg_clk cycles or 12
-core_clk cycles. The reset clears the core's acknowledge at once. The reg_clk
+``core_rst_n`` must be held for at least 100 ns and at least 5 reg_clk
+cycles. The reset clears the core's acknowledge at once. The reg_clk
 side needs up to four edges to see it low (two synchronizer flops, one extra
 edge, and the ``reg_ack`` register), so a host can sample a last ``reg_ack`` of
 an earlier access up to the fourth reg_clk edge. The host then drops
@@ -524,7 +526,7 @@ for 5 reg_clk cycles, the reset keeps the core's request synchronizer cleared
 until then, so the core never repeats an access whose acknowledge the host has
 already seen.
 
-``reg_rst_n`` must be held for at least 60 ns, 3 reg_clk cycles or 7 core_clk
+``reg_rst_n`` must be held for at least 60 ns and at least 3 reg_clk
 cycles. The reset clears the registered request at once. The core sees it low
 after up to three core_clk edges and drops its acknowledge at the next. Counting
 an access whose synchronized request rose just before the reset, which raises
@@ -562,5 +564,6 @@ register that carries the tlast beat. That time is three cycles when the
 record's tail fits one output beat, four when it needs two and five when it
 needs three, which is the most that the packer's buffer holds. The target of
 13 cycles to the packer input, 17 at the ports with the nominal four packer
-cycles, is met except where stage-1 holds fall in the interval, and the
+cycles, is met except where stage-1 holds, or more than one bubble, fall in
+the interval, and the
 measured worst case is 25 cycles at the ports.

@@ -2,6 +2,50 @@
 Kerry-CE Release Notes
 ======================
 
+Release 1.4.1
+=============
+
+Release 1.4.1 corrects the documents alone. RTL, testbench, constraints,
+flow and layouts are release 1.4's, and no layout was run for it.
+
+.. list-table:: Corrections in release 1.4.1
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Where
+     - Now
+   * - WINDOW's range
+     - Kerry-CE Interface, register map, WINDOW; Kerry-CE Specification, R15
+     - 0 disables the fallback; 1 to 4 are not allowed
+   * - what a core reset loses
+     - Kerry-CE Interface, Resets, ``core_rst_n`` alone; Kerry-CE
+       Integration Notes, Streams
+     - every record whose packet's tlast beat has not been taken is lost,
+       and the DMA buffer sends every such record again
+   * - lifetime of head entries
+     - Kerry-CE Specification, R4
+     - an entry never becomes valid again once its age passes 960, since the
+       scrubber makes it a stale marker before its age wraps
+   * - width of win_bytes
+     - Kerry-CE Specification, R15
+     - win_bytes does not wrap
+   * - when 13 cycles are met
+     - Kerry-CE Interface, Latency at the ports
+     - met except where stage-1 holds, or more than one bubble, fall in the
+       interval
+   * - minimum reset lengths
+     - Kerry-CE Interface, Minimum reset lengths; Kerry-CE Integration
+       Notes, Register port and resets
+     - ``core_rst_n`` at least 100 ns and at least 5 reg_clk cycles,
+       ``reg_rst_n`` at least 60 ns and at least 3 reg_clk cycles
+   * - a stopped reg_clk
+     - Kerry-CE Interface, Resets, ``reg_rst_n`` alone
+     - reg_clk may stop while reg_rst_n is held low
+   * - the core clock tree
+     - Kerry-CE Specification, Clocks, resets, scan and clock gating
+     - about 8,000 registers
+
 Release 1.4
 ===========
 

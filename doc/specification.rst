@@ -214,7 +214,8 @@ groups since the core reset. All positions that have a hash are inserted. No
 insertion is ever lost, so the head queues stall the pipeline instead of
 dropping an entry. After a core reset the table is empty, because the clear
 pass writes a stale marker into all entries. A history reset does not empty
-the table.
+the table. An entry never becomes valid again once its age passes 960,
+because the scrubber turns it into a stale marker before its age wraps.
 
 **R5 Grants.** For each group and bank, the distinct hashes of the group's lanes
 that fall into that bank are ordered by the lowest lane that carries each. The
@@ -315,7 +316,8 @@ data symbol of the parse, in order:
 A window that closes on a record's last symbol sends its scheme symbol before
 End of Record. Windows run across record ends and File Marks, and only Reset 1
 restarts them. cost1 and cost2 are 20-bit saturating counters. WINDOW is
-counted in bytes and MARGIN in bits, and WINDOW = 0 disables the fallback.
+counted in bytes and MARGIN in bits, WINDOW = 0 disables the fallback, and
+WINDOW values of 1 to 4 are not allowed. win_bytes does not wrap.
 
 **R16 Register requests.** A HISTORY_RESET or FILE_MARK request takes effect at
 the next record boundary that the group former reaches, or at once when the
@@ -965,7 +967,7 @@ the resets. What each reset does, and how long it must be held, is given in
 the Kerry-CE Interface, section Resets.
 
 The core clock tree is driven from the ``core_clk`` pin on the south edge and
-reaches about 4,500 registers and 24 macro clock pins. Insertion delay must
+reaches about 8,000 registers and 24 macro clock pins. Insertion delay must
 stay within 3.0 ns and skew within 0.6 ns, measured over registers and macro
 pins together. Macro clock pins can be placed up to 0.4 ns ahead of the
 registers, inside the skew limit, because the SRAM inputs need 0.3 to 0.9 ns of

@@ -17,7 +17,9 @@ Release Notes.
 
 ## Status
 
-The current state is release 1.4, which adds the low-power revision of the
+The current state is release 1.4.1, which corrects the documents (Kerry-CE
+Release Notes, release 1.4.1) and keeps release 1.4's RTL and layouts.
+Release 1.4 adds the low-power revision of the
 115 MHz block, `kerry_ce_lp` and its ECO revision `kerry_ce_lp_eco`: the
 same function at every port, period and outline at 99.23 mW, against
 106.2 mW and a goal of 101.0 mW. Run R38 judged the levels again at commit
