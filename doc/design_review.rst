@@ -97,7 +97,8 @@ names; flow items name the run record in runs/.
      - A reg_clk reset during a write changes the held address and data
        while the core samples them, so reset values are written.
      - medium
-     - The held address, write flag and data have no reset, and the core
+     - The held address, write flag and data have no reset, load only at
+       the start of a new request outside the port's reset, and the core
        captures them once.
      - ``+test=reg_reset``, reset in each cycle of a handshake
    * - DR-11

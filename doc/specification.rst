@@ -956,7 +956,8 @@ asynchronous. Both run at 40 ns in scan shift, and the modes are functional
 (``func``) and scan shift (``shift``). The only crossings are the request,
 acknowledge and data of the register port, which use two-flop synchronizers
 (``kce_sync``), and the held address, write flag and data that the core
-captures once the synchronized request has risen. Crossing paths are
+captures once the synchronized request has risen. The held fields load only
+at the start of a new request, never while the port's reset is low. Crossing paths are
 constrained to at most one core period, without clock latency, and their hold
 checks are cut.
 

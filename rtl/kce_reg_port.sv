@@ -27,8 +27,9 @@ module kce_reg_port (
   logic        capture;
   logic [31:0] read_hold;
 
-  // host side
-  assign request_start = reg_req && !request && !ack_seen;
+  // host side: the held fields load only at the start of a new request, never while
+  // the port's reset is low, so an access shown only during a reset is never performed
+  assign request_start = reg_rst_n && reg_req && !request && !ack_seen;
 
   // a new request waits until the last acknowledge is seen low, so that a late
   // acknowledge is never taken for it
