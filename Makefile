@@ -6,52 +6,75 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-eco-function ci-layout function early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
+.PHONY: ci ci-sources ci-eco-function ci-layout ci-lp-mutants function early eco-early signoff signoff-grade source-state own-checks eco-own-checks eco-handoff drc-extra drc-extra-base drc-extra-eco eco-unequal
 
 # Every target works on one pair of levels, GRADE=115 (the default), GRADE=125
 # or GRADE=compact; CI and the whole sign-off take every pair.
 
 # landing checks: function of both revisions of every grade, the latency probe with its
-# bounds on the beats in flight, flow through placement, early constraints, equivalence.
-# The parts write folders of their own (each grade has its build folder, each sign-off
-# run its --out), so they run side by side; each part runs its steps one after another.
-CI_PARTS := function ci-eco-function ci-layout $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
+# bounds on the beats in flight, flow through placement, the early sign-off of all ten
+# levels, equivalence. The parts write folders of their own (each grade has its build
+# folder, each sign-off run its --out), so they run side by side; each part runs its
+# steps one after another. The grades' source copies, which several parts read, are
+# made first.
+CI_PARTS := function ci-eco-function ci-layout ci-lp-mutants $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
 
-ci:
+ci: ci-sources
 	$(MAKE) -j$(words $(CI_PARTS)) $(CI_PARTS)
 
-# the ECO revision's function, then both revisions' runs from random starts, which use its sources
+ci-sources:
+	$(foreach grade,$(GRADES),$(MAKE) -j1 GRADE=$(grade) eco-src &&) true
+
+# the ECO revision's function and early sign-off, then both revisions' runs from
+# random starts, which use its sources
 ci-eco-function:
-	$(MAKE) -j1 eco-function reset-starts
+	$(MAKE) -j1 eco-function eco-early reset-starts
 
 ci-layout:
 	$(MAKE) -j1 latency_probe flow-ci early equivalence
 
-# The other speed grades run the same RTL and testbench at their own period; CI
-# leaves their mutants, which count cycles alike, to the whole sign-off. The
-# compact outline and the spare revision have the 115 MHz grade's design
-# description, so CI checks their limits and places them, with the floorplan
-# check and the early sign-off.
-# The low-power revision has sources of its own: CI runs the testbench and
-# coverage on them, places them, and compares its port traces with the base
-# RTL's on every testbench run, with the comparison seen to fail once, and
-# runs both revisions from random starts, with a lost reset seen to fail.
+# the mutant check of the low-power sources and their ECO revision, whose RTL is
+# not the other grades' (the low-power patch); a run of its own beside the
+# low-power grade's other steps, on the source copies that ci-sources made
+ci-lp-mutants:
+	$(MAKE) -j1 GRADE=lp function eco-function FUNCTION_CHECKS=mutants FUNCTION_RUN=mutants SOURCES_MADE=1
+
+# Every grade's base level is placed, with the floorplan check and the early
+# sign-off on its placed DEF; every ECO level, whose layout needs the routed base,
+# gets the early sign-off on its synthesized netlist.
+# The 125 MHz grade runs the same RTL and testbench at its own period; CI leaves
+# its mutants, which count cycles alike, to the whole sign-off. The compact
+# outline and the spare revision have the 115 MHz grade's design description, so
+# CI checks their limits.
+# The low-power revision has sources of its own: CI runs the testbench, coverage
+# and mutants on them (ci-lp-mutants), and compares its port traces with the base
+# RTL's on every testbench run, with the comparison seen to fail once, and runs
+# both revisions from random starts, with a lost reset seen to fail.
 LAYOUT_GRADES := compact spare
 SOURCE_GRADES := lp
-CI_GRADE_STEPS := function eco-function FUNCTION_CHECKS=lock,design,bench,coverage
-CI_LAYOUT_GRADE_STEPS := function eco-function flow-ci early FUNCTION_CHECKS=lock,design
-CI_SOURCE_GRADE_STEPS := function eco-function flow-ci early port-traces-test reset-starts-test FUNCTION_CHECKS=lock,design,bench,coverage
+CI_GRADE_STEPS := function eco-function flow-ci early eco-early FUNCTION_CHECKS=lock,design,bench,coverage
+CI_LAYOUT_GRADE_STEPS := function eco-function flow-ci early eco-early FUNCTION_CHECKS=lock,design
+CI_SOURCE_GRADE_STEPS := function eco-function flow-ci early eco-early port-traces-test reset-starts-test FUNCTION_CHECKS=lock,design,bench,coverage
 
 ci-grade-%:
 	$(MAKE) -j1 GRADE=$* $(if $(filter $*,$(LAYOUT_GRADES)),$(CI_LAYOUT_GRADE_STEPS),$(if $(filter $*,$(SOURCE_GRADES)),$(CI_SOURCE_GRADE_STEPS),$(CI_GRADE_STEPS)))
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# the name of the function run's --out folders, so that two runs of one level can go side by side
+FUNCTION_RUN ?= function
+# SOURCES_MADE=1: the grade's source copies are made already, and a run beside
+# another of the same grade reads them without checking their inputs again
+SOURCES_MADE ?=
 
-function: $(GRADE_DESIGN)
-	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(LEVEL) -j $(SIGNOFF_CORES)
+function: $(if $(SOURCES_MADE),,$(GRADE_DESIGN))
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/$(FUNCTION_RUN)_$(LEVEL) -j $(SIGNOFF_CORES)
 
 early: $(FLOW_BUILD)/place.odb $(GRADE_DESIGN)
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early_$(LEVEL) -j $(SIGNOFF_CORES)
+
+# the ECO level on its synthesized netlist, so no taps are judged
+eco-early: eco-synth
+	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST) --out build/signoff/early_$(LEVEL)_eco -j $(SIGNOFF_CORES)
 
 # the project's own checks of what the sign-off command does not measure
 own-checks: check_floorplan check_clock scan_shift four_state

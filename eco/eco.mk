@@ -24,5 +24,5 @@ $(ECO_SOURCES): $(GRADE_DIR)/eco/src.inputs
 
 eco-src: $(ECO_SOURCES)
 
-eco-function: $(ECO_SOURCES)
-	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_$(LEVEL)_eco -j $(SIGNOFF_CORES)
+eco-function: $(if $(SOURCES_MADE),,$(ECO_SOURCES))
+	signoff run $(ECO_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/$(FUNCTION_RUN)_$(LEVEL)_eco -j $(SIGNOFF_CORES)
