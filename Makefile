@@ -31,7 +31,7 @@ ci-eco-function:
 	$(MAKE) -j1 eco-function eco-early reset-starts
 
 ci-layout:
-	$(MAKE) -j1 latency_probe flow-ci early equivalence
+	$(MAKE) -j1 latency_probe start-flow-ci early start-equivalence
 
 # the mutant check of the low-power sources and their ECO revision, whose RTL is
 # not the other grades' (the low-power patch); a run of its own beside the
@@ -39,9 +39,11 @@ ci-layout:
 ci-lp-mutants:
 	$(MAKE) -j1 GRADE=lp function eco-function FUNCTION_CHECKS=mutants FUNCTION_RUN=mutants SOURCES_MADE=1
 
-# Every grade's base level is placed, with the floorplan check and the early
-# sign-off on its placed DEF; every ECO level, whose layout needs the routed base,
-# gets the early sign-off on its synthesized netlist.
+# Every grade's start layout is placed, with the floorplan check, and its placed
+# DEF takes the base level's early sign-off, since the base level's layout is
+# that placement routed and brought to the level's RTL by the ECO stage; every
+# ECO level, whose layout needs the routed base, gets the early sign-off on its
+# synthesized netlist.
 # The 125 MHz grade runs the same RTL and testbench at its own period; CI leaves
 # its mutants, which count cycles alike, to the whole sign-off. The compact
 # outline and the spare revision have the 115 MHz grade's design description, so
@@ -52,9 +54,9 @@ ci-lp-mutants:
 # both revisions from random starts, with a lost reset seen to fail.
 LAYOUT_GRADES := compact spare
 SOURCE_GRADES := lp
-CI_GRADE_STEPS := function eco-function flow-ci early eco-early FUNCTION_CHECKS=lock,design,bench,coverage
-CI_LAYOUT_GRADE_STEPS := function eco-function flow-ci early eco-early FUNCTION_CHECKS=lock,design
-CI_SOURCE_GRADE_STEPS := function eco-function flow-ci early eco-early port-traces-test reset-starts-test FUNCTION_CHECKS=lock,design,bench,coverage
+CI_GRADE_STEPS := function eco-function start-flow-ci early eco-early FUNCTION_CHECKS=lock,design,bench,coverage
+CI_LAYOUT_GRADE_STEPS := function eco-function start-flow-ci early eco-early FUNCTION_CHECKS=lock,design
+CI_SOURCE_GRADE_STEPS := function eco-function start-flow-ci early eco-early port-traces-test reset-starts-test FUNCTION_CHECKS=lock,design,bench,coverage
 
 ci-grade-%:
 	$(MAKE) -j1 GRADE=$* $(if $(filter $*,$(LAYOUT_GRADES)),$(CI_LAYOUT_GRADE_STEPS),$(if $(filter $*,$(SOURCE_GRADES)),$(CI_SOURCE_GRADE_STEPS),$(CI_GRADE_STEPS)))
@@ -69,15 +71,17 @@ SOURCES_MADE ?=
 function: $(if $(SOURCES_MADE),,$(GRADE_DESIGN))
 	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/$(FUNCTION_RUN)_$(LEVEL) -j $(SIGNOFF_CORES)
 
-early: $(FLOW_BUILD)/place.odb $(GRADE_DESIGN)
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early_$(LEVEL) -j $(SIGNOFF_CORES)
+# the base level on the start layout's placed DEF
+early: start-place $(GRADE_DESIGN)
+	signoff run $(CONFIG) --early $(START_BUILD)/place.def --out build/signoff/early_$(LEVEL) -j $(SIGNOFF_CORES)
 
 # the ECO level on its synthesized netlist, so no taps are judged
 eco-early: eco-synth
 	signoff run $(ECO_CONFIG) --early $(ECO_NETLIST) --out build/signoff/early_$(LEVEL)_eco -j $(SIGNOFF_CORES)
 
-# the project's own checks of what the sign-off command does not measure
-own-checks: check_floorplan check_clock scan_shift four_state
+# the project's own checks of what the sign-off command does not measure; the
+# floorplan check reads the start layout's placement, which the base layout keeps
+own-checks: start-check_floorplan check_clock scan_shift four_state
 
 # the same on the ECO's layout, against the patched RTL; its placement is the base revision's
 eco-own-checks: eco
@@ -111,7 +115,7 @@ signoff-grade:
 	$(MAKE) finish eco $(GRADE_DESIGN) signoff/$(LEVEL).sources.toml
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks equivalence
+	$(MAKE) own-checks equivalence EQUIV_NETLIST=$(BASE_FINAL)/$(DESIGN_TOP).v
 	$(MAKE) eco-own-checks
 	$(MAKE) handoff eco-handoff HANDOFF_STATE=$(SOURCE_STATE)
 

@@ -1,10 +1,14 @@
 include tools/tools.mk
 include tools/eco_map.mk
 
-# The base revision builds in BASE_BUILD. The ECO revision's layout comes from
-# the ECO stage alone, so a call with FLOW_BUILD=$(ECO_BUILD) (the ECO's checks
-# and hand-off views) defines no base layout stage for its folder, and every
-# target has one rule.
+# The layout stages run in START_BUILD on the start RTL: the level's RTL with
+# eco/start_register_port.patch applied, the register port that the released
+# layouts were built from. The base revision's layout in BASE_BUILD comes from
+# the ECO stage on that routed database, which brings it to the level's RTL, and
+# the ECO revision's layout in ECO_BUILD from the ECO stage on the base
+# revision's. So only a make with FLOW_BUILD=$(START_BUILD) (start-TARGET below)
+# defines the layout stages, and every target has one rule.
+START_BUILD := $(GRADE_DIR)/start/flow
 BASE_BUILD := $(GRADE_DIR)/flow
 ECO_BUILD := $(GRADE_DIR)/eco/flow
 # A folder in the environment comes from a make of another grade (make signoff
@@ -34,7 +38,7 @@ export MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(call sram_view,lef,$(mas
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 FINAL_DIR := $(FLOW_BUILD)/final
 
-.PHONY: synth floorplan power global_place place cts route finish handoff picture readme-picture spare-picture check_floorplan check_placed flow-ci flow-clean
+.PHONY: synth floorplan power global_place place cts route layout finish handoff picture place-picture readme-picture spare-picture check_floorplan check_placed flow-ci flow-clean
 .PHONY: FORCE
 
 # A stage reruns when the hash of its inputs changes, not their dates: each
@@ -73,7 +77,28 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 $(1): $(FLOW_BUILD)/$(1).odb
 endef
 
-ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+# the start RTL, a copy of the level's RTL with the start patch applied
+START_PATCH := eco/start_register_port.patch
+START_SOURCE_DIR := $(GRADE_DIR)/start/src
+RTL_NAMES := $(sort $(wildcard rtl/*.sv))
+LEVEL_RTL := $(addprefix $(if $(GRADE_SOURCE_DIR),$(GRADE_SOURCE_DIR)/),$(RTL_NAMES))
+START_RTL := $(addprefix $(START_SOURCE_DIR)/,$(RTL_NAMES))
+
+$(GRADE_DIR)/start/src.inputs: FORCE $(if $(GRADE_SOURCE_DIR),$(GRADE_DESIGN))
+	$(call inputs_hash,$(LEVEL_RTL) $(START_PATCH),$(RTL_NAMES))
+
+$(START_SOURCE_DIR)/done: $(GRADE_DIR)/start/src.inputs
+	rm -rf $(START_SOURCE_DIR)
+	mkdir -p $(START_SOURCE_DIR)/rtl
+	cp $(LEVEL_RTL) $(START_SOURCE_DIR)/rtl/
+	patch -p1 -s -d $(START_SOURCE_DIR) < $(START_PATCH)
+	touch $@
+
+# start-TARGET: TARGET on the start layout, such as start-place or start-check_floorplan
+start-%: $(START_SOURCE_DIR)/done
+	$(MAKE) $* FLOW_BUILD=$(START_BUILD) RTL_FILES="$(START_RTL)"
+
+ifeq ($(FLOW_BUILD),$(START_BUILD))
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl flow/scan.tcl,$(SYNTH_NETLIST),))
 $(eval $(call layout_stage,power,flow/power.tcl,$(FLOW_BUILD)/floorplan.odb,$(FLOW_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,global_place,flow/global_place.tcl flow/scan.tcl flow/spares.tcl flow/reports.tcl,$(FLOW_BUILD)/power.odb,$(FLOW_BUILD)/power.odb))
@@ -82,15 +107,78 @@ $(eval $(call layout_stage,cts,flow/clock.tcl flow/reports.tcl,$(FLOW_BUILD)/pla
 $(eval $(call layout_stage,route,flow/route.tcl flow/reports.tcl,$(FLOW_BUILD)/cts.odb,$(FLOW_BUILD)/cts.odb))
 $(eval $(call layout_stage,finish,flow/finish.tcl flow/reports.tcl,$(FLOW_BUILD)/route.odb,$(FLOW_BUILD)/route.odb))
 
-finish: $(FINAL_DIR)/$(DESIGN_TOP).gds
+layout: $(FLOW_BUILD)/finish.odb
+
+# floorplan and scan targets on the legalized placement
+check_floorplan: $(FLOW_BUILD)/place.odb
+	@FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def PLACED_DEF=$(FLOW_BUILD)/place.def \
+	$(RUN_VIEW) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(ok|MISS|  )|misses|rror' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_PNG=$@ $(RUN_VIEW) flow/picture.tcl > $(FLOW_BUILD)/logs/picture_place.log 2>&1
+
+place-picture: $(FLOW_BUILD)/place.png
+
+# unconstrained endpoints, macro legality and supply connections after global placement
+check_placed: $(FLOW_BUILD)/global_place.odb
+	@INPUT_DB=$(FLOW_BUILD)/global_place.odb SDC_FILE=$(FLOW_SDC) $(RUN_PNR) flow/check_placed.tcl > $(FLOW_BUILD)/logs/check_placed.log 2>&1; \
+	status=$$?; grep -E '^MISS|misses' $(FLOW_BUILD)/logs/check_placed.log; exit $$status
+
+flow-ci: place check_placed check_floorplan
+endif
+
+# The base revision: the ECO stage on the start layout's routed database, with
+# the edits between the start RTL's synthesized netlist and the level's. The
+# stage also writes the start netlist as the edits leave it, with the routed
+# block's names, from which the ECO revision's edits start.
+START_NETLIST := $(START_BUILD)/synth/$(DESIGN_TOP).v
+START_FINAL := $(START_BUILD)/final
+BASE_UPDATED := $(BASE_BUILD)/updated.v
+BASE_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl
+
+.PHONY: start-layout-built
+start-layout-built: start-layout
+
+$(BASE_BUILD)/trust.inputs: FORCE start-layout-built
+	$(call inputs_hash,scripts/eco_trust.py $(START_NETLIST) $(START_FINAL)/$(DESIGN_TOP).v,trust)
+
+$(BASE_BUILD)/trust.txt: $(BASE_BUILD)/trust.inputs
+	python3 scripts/eco_trust.py $(firstword $(SLOW_LIBS)) $(START_NETLIST) $(START_FINAL)/$(DESIGN_TOP).v $@
+
+$(BASE_BUILD)/edits.inputs: FORCE $(BASE_BUILD)/synth/$(DESIGN_TOP).v $(BASE_BUILD)/trust.txt
+	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_EDITS_SCRIPT) $(START_NETLIST) $(BASE_BUILD)/synth/$(DESIGN_TOP).v $(BASE_BUILD)/trust.txt,edits)
+
+$(BASE_BUILD)/edits.tcl: $(BASE_BUILD)/edits.inputs
+	@mkdir -p $(BASE_BUILD)/logs
+	NETLIST=$(START_NETLIST) ECO_NETLIST=$(BASE_BUILD)/synth/$(DESIGN_TOP).v ECO_TRUST=$(BASE_BUILD)/trust.txt ECO_EDITS=$@ \
+	ECO_UPDATED=$(BASE_UPDATED) SDC_FILE=$(FLOW_SDC) \
+	$(RUN_ECO_EDITS) > $(BASE_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(BASE_BUILD)/logs/edits.log; false)
+	@grep -E '^eco:' $(BASE_BUILD)/logs/edits.log
+
+$(BASE_UPDATED): $(BASE_BUILD)/edits.tcl
+	@test -f $@
+
+$(BASE_BUILD)/finish.inputs: FORCE $(BASE_BUILD)/edits.tcl start-layout-built
+	$(call inputs_hash,$(FLOW_SCRIPTS) $(BASE_STAGE_SCRIPTS) $(FLOW_SDC) $(BASE_BUILD)/edits.tcl $(START_BUILD)/finish.odb,base)
+
+$(BASE_BUILD)/finish.odb: $(BASE_BUILD)/finish.inputs
+	INPUT_DB=$(START_BUILD)/finish.odb ECO_BUILD=$(BASE_BUILD) ECO_EDITS=$(BASE_BUILD)/edits.tcl SDC_FILE=$(FLOW_SDC) \
+	$(RUN_PNR) $(firstword $(BASE_STAGE_SCRIPTS)) > $(BASE_BUILD)/logs/eco.log 2>&1 || (tail -20 $(BASE_BUILD)/logs/eco.log; false)
+	@grep -E '^eco' $(BASE_BUILD)/logs/eco.log
+
+$(BASE_BUILD)/final/$(DESIGN_TOP).gds: $(BASE_BUILD)/finish.odb $(BASE_BUILD)/sg13g2.lyt
+	$(call merge_gds,$(BASE_BUILD)/final/$(DESIGN_TOP).def,$@,$(BASE_BUILD)/logs/merge_gds.log,$(BASE_BUILD)/sg13g2.lyt)
+
+finish: $(BASE_BUILD)/final/$(DESIGN_TOP).gds
 
 # The GDS merge runs the open flow's stream-out script in klayout. The kit's
 # technology file names no LEF, and klayout then reads the DEF's folder as one,
 # so a run-time copy lists the LEFs by absolute path.
-$(FLOW_BUILD)/sg13g2.lyt.inputs: FORCE
+$(BASE_BUILD)/sg13g2.lyt.inputs: FORCE
 	$(call inputs_hash,$(PLATFORM_DIR)/sg13g2.lyt,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 
-$(FLOW_BUILD)/sg13g2.lyt: $(FLOW_BUILD)/sg13g2.lyt.inputs
+$(BASE_BUILD)/sg13g2.lyt: $(BASE_BUILD)/sg13g2.lyt.inputs
 	sed 's|<lef-files></lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' $(PLATFORM_DIR)/sg13g2.lyt > $@
 
 # The kit ships the SRAMs' bit-cell edge and tap cells without shapes.
@@ -102,10 +190,6 @@ define merge_gds
 	  -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(4) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 || (rm -f $(2); tail -20 $(3); false)
 endef
-
-$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/finish.odb $(FLOW_BUILD)/sg13g2.lyt
-	$(call merge_gds,$(FINAL_DIR)/$(DESIGN_TOP).def,$@,$(FLOW_BUILD)/logs/merge_gds.log,$(FLOW_BUILD)/sg13g2.lyt)
-endif
 
 # hand-off views of the finished block, in a folder named after the revision;
 # the GDS top cell, the module and the Liberty cell stay kerry_ce
@@ -208,19 +292,19 @@ ECO_FINAL := $(ECO_BUILD)/final
 eco-synth: $(ECO_SOURCES)
 	$(MAKE) synth FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(sort $(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv))"
 
-# cells of the synthesized netlist whose outputs the routed one still carries
-$(ECO_BUILD)/trust.inputs: FORCE $(BASE_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).gds
-	$(call inputs_hash,scripts/eco_trust.py $(BASE_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).v,trust)
+# cells of the base revision's updated netlist whose outputs its routed one still carries
+$(ECO_BUILD)/trust.inputs: FORCE $(BASE_UPDATED) $(BASE_FINAL)/$(DESIGN_TOP).gds
+	$(call inputs_hash,scripts/eco_trust.py $(BASE_UPDATED) $(BASE_FINAL)/$(DESIGN_TOP).v,trust)
 
 $(ECO_BUILD)/trust.txt: $(ECO_BUILD)/trust.inputs
-	python3 scripts/eco_trust.py $(firstword $(SLOW_LIBS)) $(BASE_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).v $@
+	python3 scripts/eco_trust.py $(firstword $(SLOW_LIBS)) $(BASE_UPDATED) $(BASE_FINAL)/$(DESIGN_TOP).v $@
 
 $(ECO_BUILD)/edits.inputs: FORCE eco-synth $(ECO_BUILD)/trust.txt
-	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_EDITS_SCRIPT) $(BASE_NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/trust.txt,edits)
+	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_EDITS_SCRIPT) $(BASE_UPDATED) $(ECO_NETLIST) $(ECO_BUILD)/trust.txt,edits)
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
 	@mkdir -p $(ECO_BUILD)/logs
-	NETLIST=$(BASE_NETLIST) ECO_NETLIST=$(ECO_NETLIST) ECO_TRUST=$(ECO_BUILD)/trust.txt ECO_EDITS=$@ SDC_FILE=$(FLOW_SDC) \
+	NETLIST=$(BASE_UPDATED) ECO_NETLIST=$(ECO_NETLIST) ECO_TRUST=$(ECO_BUILD)/trust.txt ECO_EDITS=$@ SDC_FILE=$(FLOW_SDC) \
 	$(RUN_ECO_EDITS) > $(ECO_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(ECO_BUILD)/logs/edits.log; false)
 	@grep -E '^eco:' $(ECO_BUILD)/logs/edits.log
 
@@ -288,20 +372,11 @@ $(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_BUILD)/finish.odb $(BASE_BUILD)/sg13g2.lyt
 
 eco: $(ECO_FINAL)/$(DESIGN_TOP).gds
 
-# floorplan and scan targets on the legalized placement
-check_floorplan: $(FLOW_BUILD)/place.odb
-	@FLOORPLAN_DEF=$(FLOW_BUILD)/floorplan.def PLACED_DEF=$(FLOW_BUILD)/place.def \
-	$(RUN_VIEW) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
-	status=$$?; grep -E '^(ok|MISS|  )|misses|rror' $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
-
-# pictures of the placement and of the routed block
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_BUILD)/place.def PICTURE_PNG=$@ $(RUN_VIEW) flow/picture.tcl > $(FLOW_BUILD)/logs/picture_place.log 2>&1
-
+# pictures of the start layout's placement and of the routed block
 $(FINAL_DIR)/$(DESIGN_TOP).png: $(FLOW_BUILD)/finish.odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_PNG=$@ $(RUN_VIEW) flow/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1
 
-picture: $(FLOW_BUILD)/place.png $(FINAL_DIR)/$(DESIGN_TOP).png
+picture: start-place-picture $(FINAL_DIR)/$(DESIGN_TOP).png
 
 # the README's picture, scaled down to a small palette image
 readme-picture: $(FINAL_DIR)/$(DESIGN_TOP).png
@@ -311,15 +386,8 @@ readme-picture: $(FINAL_DIR)/$(DESIGN_TOP).png
 # yellow and reg_clk clusters cyan
 spare-picture: $(FINAL_DIR)/$(DESIGN_TOP).png scripts/spare_picture.py
 	python3 scripts/spare_picture.py $(FINAL_DIR)/$(DESIGN_TOP).def $< $(FLOW_BUILD)/spares.png \
-	  --reg-clock-clusters "$$(grep -E '^spares: spare_[0-9]+ reg_port reg_clk' $(FLOW_BUILD)/logs/global_place.log | cut -d' ' -f2)"
+	  --reg-clock-clusters "$$(grep -E '^spares: spare_[0-9]+ reg_port reg_clk' $(START_BUILD)/logs/global_place.log | cut -d' ' -f2)"
 	convert $(FLOW_BUILD)/spares.png -resize 800x -colors 256 PNG8:doc/images/$(LEVEL)_layout.png
-
-# unconstrained endpoints, macro legality and supply connections after global placement
-check_placed: $(FLOW_BUILD)/global_place.odb
-	@INPUT_DB=$(FLOW_BUILD)/global_place.odb SDC_FILE=$(FLOW_SDC) $(RUN_PNR) flow/check_placed.tcl > $(FLOW_BUILD)/logs/check_placed.log 2>&1; \
-	status=$$?; grep -E '^MISS|misses' $(FLOW_BUILD)/logs/check_placed.log; exit $$status
-
-flow-ci: place check_placed check_floorplan
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

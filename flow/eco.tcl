@@ -71,6 +71,7 @@ proc eco_move {inst_name pin_name kind args} {
   touch [$iterm getNet]
   touch $old
   lappend ::left_nets [$old getName]
+  dict lappend ::moved_to [$old getName] [[$iterm getNet] getName]
 }
 
 # cells that the changed netlist no longer has; their loads move below
@@ -82,6 +83,7 @@ proc eco_removed {name master} {
 # new cells and their inputs come first, because a move can leave a start
 # cell's output unread only until a new cell takes it
 set left_nets {}
+set moved_to [dict create]
 set edits [open $eco_dir/edits.tcl]
 set lines [split [read $edits] "\n"]
 close $edits
@@ -96,6 +98,38 @@ foreach name $left_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     remove_unread_net $net
+  }
+}
+# Timing repair in the layout can add cells of its own (an inverter pair, say)
+# that read a removed cell's output beside the loads that the edits moved off
+# it. Where every moved load of that net went to one driver, those readers
+# follow them, and the removed cells are then left unread.
+foreach name $removed_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $moved_to [$net getName]]} {
+      continue
+    }
+    set targets [lsort -unique [dict get $moved_to [$net getName]]]
+    if {[llength $targets] != 1} {
+      continue
+    }
+    set target [$block findNet [lindex $targets 0]]
+    foreach load [$net getITerms] {
+      set reader [$load getInst]
+      if {[$load isInputSignal] && [$reader getName] ni $removed_cells} {
+        puts "eco: [$reader getName] [[$load getMTerm] getName] follows the moved loads of [$net getName] to [$target getName]"
+        $load disconnect
+        $load connect $target
+        touch $target
+      }
+    }
+    remove_unread_net $net
+    break
   }
 }
 foreach name $removed_cells {
@@ -136,6 +170,8 @@ proc start_neighbours {inst} {
   return $points
 }
 
+# A new cell that connects only to new cells waits in the first pass for
+# those, and takes its place from them in the second.
 foreach pass {1 2} {
   foreach inst $new_cells {
     set points [start_neighbours $inst]
@@ -151,6 +187,9 @@ foreach pass {1 2} {
       }
     }
     if {[llength $points] == 0} {
+      if {$pass == 1} {
+        continue
+      }
       error "eco: [$inst getName] connects to no placed cell"
     }
     set x 0
