@@ -135,7 +135,7 @@ endif
 START_NETLIST := $(START_BUILD)/synth/$(DESIGN_TOP).v
 START_FINAL := $(START_BUILD)/final
 BASE_UPDATED := $(BASE_BUILD)/updated.v
-BASE_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl
+BASE_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl flow/eco_ports.tcl
 
 .PHONY: start-layout-built
 start-layout-built: start-layout
@@ -313,7 +313,7 @@ $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
 # and its ECO stage wires spares in place of placing cells.
 ECO_METAL_ONLY := $(if $(GRADE_SETTINGS),$(shell grep -c '^set eco_metal_only 1$$' $(GRADE_SETTINGS)),0)
 ifeq ($(ECO_METAL_ONLY),1)
-ECO_STAGE_SCRIPTS := flow/eco_metal.tcl flow/scan.tcl flow/spares.tcl flow/reports.tcl
+ECO_STAGE_SCRIPTS := flow/eco_metal.tcl flow/scan.tcl flow/spares.tcl flow/reports.tcl flow/eco_ports.tcl
 ECO_STAGE_EDITS := $(ECO_BUILD)/edits_spare.tcl
 
 $(ECO_BUILD)/patch.v: $(ECO_BUILD)/edits.tcl scripts/eco_patch.py scripts/eco_trust.py
@@ -355,7 +355,7 @@ eco-antenna-test: $(ECO_STAGE_EDITS) $(BASE_BUILD)/finish.odb
 	grep -qE '^eco: diode .* joins net ' $(ECO_ANTENNA_TEST)/logs/eco.log
 	grep -qE '^eco: antenna round [2-4]: 0 nets in violation' $(ECO_ANTENNA_TEST)/logs/eco.log
 else
-ECO_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl
+ECO_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl flow/eco_ports.tcl
 ECO_STAGE_EDITS := $(ECO_BUILD)/edits.tcl
 endif
 

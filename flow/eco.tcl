@@ -2,6 +2,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $layer_adjustments {
@@ -25,7 +26,7 @@ set clock_pins {}
 proc driver_net {kind args} {
   set block [ord::get_db_block]
   if {$kind eq "port"} {
-    return [port_net [lindex $args 0]]
+    return [port_side_net [lindex $args 0]]
   }
   lassign $args inst_name pin_name
   set inst [$block findInst $inst_name]

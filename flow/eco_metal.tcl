@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $layer_adjustments {
@@ -127,25 +128,6 @@ proc net_root {net} {
     return [list pin [[$driver getInst] getName] [[$driver getMTerm] getName] $parity]
   }
   error "eco: no root for a net within 64 stages"
-}
-
-# An input port reaches logic through its own buffer in the layout, so a new
-# gate that reads the port takes the buffer's output.
-proc port_side_net {name} {
-  set net [port_net $name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 1} {
-    set buffer [[lindex $loads 0] getInst]
-    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      return [[$buffer findITerm X] getNet]
-    }
-  }
-  return $net
 }
 
 # a source of the edits on the routed block; new cells' names go through their spares
