@@ -47,12 +47,6 @@ foreach inst [$block getInsts] {
 set before [input_sources]
 
 update_netlist $::env(ECO_NETLIST)
-# The updated netlist keeps the start netlist's names where cells still serve,
-# as the routed block does after the edits, so that a later ECO on that block
-# can start from it.
-if {[info exists ::env(ECO_UPDATED)]} {
-  write_verilog $::env(ECO_UPDATED)
-}
 
 set after [input_sources]
 set edits {}
