@@ -129,12 +129,9 @@ flow-ci: place check_placed check_floorplan
 endif
 
 # The base revision: the ECO stage on the start layout's routed database, with
-# the edits between the start RTL's synthesized netlist and the level's. The
-# stage also writes the start netlist as the edits leave it, with the routed
-# block's names, from which the ECO revision's edits start.
+# the edits between the start RTL's synthesized netlist and the level's.
 START_NETLIST := $(START_BUILD)/synth/$(DESIGN_TOP).v
 START_FINAL := $(START_BUILD)/final
-BASE_UPDATED := $(BASE_BUILD)/updated.v
 BASE_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl flow/eco_ports.tcl
 
 .PHONY: start-layout-built
@@ -152,12 +149,8 @@ $(BASE_BUILD)/edits.inputs: FORCE $(BASE_BUILD)/synth/$(DESIGN_TOP).v $(BASE_BUI
 $(BASE_BUILD)/edits.tcl: $(BASE_BUILD)/edits.inputs
 	@mkdir -p $(BASE_BUILD)/logs
 	NETLIST=$(START_NETLIST) ECO_NETLIST=$(BASE_BUILD)/synth/$(DESIGN_TOP).v ECO_TRUST=$(BASE_BUILD)/trust.txt ECO_EDITS=$@ \
-	ECO_UPDATED=$(BASE_UPDATED) SDC_FILE=$(FLOW_SDC) \
-	$(RUN_ECO_EDITS) > $(BASE_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(BASE_BUILD)/logs/edits.log; false)
+	SDC_FILE=$(FLOW_SDC) $(RUN_ECO_EDITS) > $(BASE_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(BASE_BUILD)/logs/edits.log; false)
 	@grep -E '^eco:' $(BASE_BUILD)/logs/edits.log
-
-$(BASE_UPDATED): $(BASE_BUILD)/edits.tcl
-	@test -f $@
 
 $(BASE_BUILD)/finish.inputs: FORCE $(BASE_BUILD)/edits.tcl start-layout-built
 	$(call inputs_hash,$(FLOW_SCRIPTS) $(BASE_STAGE_SCRIPTS) $(FLOW_SDC) $(BASE_BUILD)/edits.tcl $(START_BUILD)/finish.odb,base)
@@ -280,31 +273,51 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)/timing_check.tx
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
-# ECO revision: the changed RTL is synthesized alone, its edits are found on
-# the two synthesized netlists, and the routed block takes them
+# ECO revision: the changed RTL is synthesized alone for sign-off. The edits
+# are the record reset patch's on the start RTL: between the start RTL's
+# synthesized netlist and that of the start RTL with the record reset patch,
+# whose cell names the base revision's routed block keeps outside the register
+# port. The base revision's routed database takes them.
 BASE_NETLIST := $(BASE_BUILD)/synth/$(DESIGN_TOP).v
 BASE_FINAL := $(BASE_BUILD)/final
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN_TOP).v
 ECO_FINAL := $(ECO_BUILD)/final
+START_ECO_BUILD := $(GRADE_DIR)/start/eco/flow
+START_ECO_SOURCE_DIR := $(GRADE_DIR)/start/eco/src
+START_ECO_NETLIST := $(START_ECO_BUILD)/synth/$(DESIGN_TOP).v
 
-.PHONY: eco-synth eco
+.PHONY: eco-synth start-eco-synth eco
 
 eco-synth: $(ECO_SOURCES)
 	$(MAKE) synth FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(sort $(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv))"
 
-# cells of the base revision's updated netlist whose outputs its routed one still carries
-$(ECO_BUILD)/trust.inputs: FORCE $(BASE_UPDATED) $(BASE_FINAL)/$(DESIGN_TOP).gds
-	$(call inputs_hash,scripts/eco_trust.py $(BASE_UPDATED) $(BASE_FINAL)/$(DESIGN_TOP).v,trust)
+# the ECO revision's RTL with the start patch
+$(GRADE_DIR)/start/eco/src.inputs: FORCE $(ECO_SOURCES)
+	$(call inputs_hash,$(addprefix $(ECO_SOURCE_DIR)/,$(RTL_NAMES)) $(START_PATCH),$(RTL_NAMES))
+
+$(START_ECO_SOURCE_DIR)/done: $(GRADE_DIR)/start/eco/src.inputs
+	rm -rf $(START_ECO_SOURCE_DIR)
+	mkdir -p $(START_ECO_SOURCE_DIR)/rtl
+	cp $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_NAMES)) $(START_ECO_SOURCE_DIR)/rtl/
+	patch -p1 -s -d $(START_ECO_SOURCE_DIR) < $(START_PATCH)
+	touch $@
+
+start-eco-synth: $(START_ECO_SOURCE_DIR)/done
+	$(MAKE) synth FLOW_BUILD=$(START_ECO_BUILD) RTL_FILES="$(addprefix $(START_ECO_SOURCE_DIR)/,$(RTL_NAMES))"
+
+# cells of the start netlist whose outputs the base revision's routed netlist still carries
+$(ECO_BUILD)/trust.inputs: FORCE start-layout-built $(BASE_FINAL)/$(DESIGN_TOP).gds
+	$(call inputs_hash,scripts/eco_trust.py $(START_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).v,trust)
 
 $(ECO_BUILD)/trust.txt: $(ECO_BUILD)/trust.inputs
-	python3 scripts/eco_trust.py $(firstword $(SLOW_LIBS)) $(BASE_UPDATED) $(BASE_FINAL)/$(DESIGN_TOP).v $@
+	python3 scripts/eco_trust.py $(firstword $(SLOW_LIBS)) $(START_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).v $@
 
-$(ECO_BUILD)/edits.inputs: FORCE eco-synth $(ECO_BUILD)/trust.txt
-	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_EDITS_SCRIPT) $(BASE_UPDATED) $(ECO_NETLIST) $(ECO_BUILD)/trust.txt,edits)
+$(ECO_BUILD)/edits.inputs: FORCE start-eco-synth $(ECO_BUILD)/trust.txt
+	$(call inputs_hash,$(FLOW_SCRIPTS) $(ECO_EDITS_SCRIPT) $(START_NETLIST) $(START_ECO_NETLIST) $(ECO_BUILD)/trust.txt,edits)
 
 $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/edits.inputs
 	@mkdir -p $(ECO_BUILD)/logs
-	NETLIST=$(BASE_UPDATED) ECO_NETLIST=$(ECO_NETLIST) ECO_TRUST=$(ECO_BUILD)/trust.txt ECO_EDITS=$@ SDC_FILE=$(FLOW_SDC) \
+	NETLIST=$(START_NETLIST) ECO_NETLIST=$(START_ECO_NETLIST) ECO_TRUST=$(ECO_BUILD)/trust.txt ECO_EDITS=$@ SDC_FILE=$(FLOW_SDC) \
 	$(RUN_ECO_EDITS) > $(ECO_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(ECO_BUILD)/logs/edits.log; false)
 	@grep -E '^eco:' $(ECO_BUILD)/logs/edits.log
 
@@ -370,7 +383,7 @@ $(ECO_BUILD)/finish.odb: $(ECO_BUILD)/finish.inputs
 $(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_BUILD)/finish.odb $(BASE_BUILD)/sg13g2.lyt
 	$(call merge_gds,$(ECO_FINAL)/$(DESIGN_TOP).def,$@,$(ECO_BUILD)/logs/merge_gds.log,$(BASE_BUILD)/sg13g2.lyt)
 
-eco: $(ECO_FINAL)/$(DESIGN_TOP).gds
+eco: $(ECO_FINAL)/$(DESIGN_TOP).gds eco-synth
 
 # pictures of the start layout's placement and of the routed block
 $(FINAL_DIR)/$(DESIGN_TOP).png: $(FLOW_BUILD)/finish.odb flow/picture.tcl
