@@ -10,7 +10,8 @@ buffers and ties included. Each run has a short record beside this file (R3, R4 
 R27 and R28 have one record, with R27's sign-off excerpts beside it, and so
 do R30 and its excerpts, and R31 and its excerpts; R29 has its own record.
 R32 has one record, R33 to R36 share one, R37 has one with its
-sign-off excerpts, and so does R38.
+sign-off excerpts, and so does R38. R39 has one record, and R40 one with
+its sign-off excerpts.
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -405,6 +406,24 @@ layout, has a record of its own.
      - 0
      - 0 (main rules, eight levels); 0 in 862 rules (low-power ECO)
      - all ten DEF files rebuilt identical; figures as before
+   * - R39
+     - the mended register port, a new run of all ten levels at commit 0e15407 (clone rel15); taken back
+     - GDS; ECO stage stopped on two levels until mended; sign-off slack checks on four
+     - sign-off +0.393 (``kerry_ce``), -0.204 (``kerry_ce_eco``), -0.236 (``kerry_ce_spare_eco``), -0.936 (``kerry_ce_lp``); flow -0.338 (``kerry_ce_125_eco``)
+     - 
+     - sign-off +0.123 (``kerry_ce``)
+     - 0
+     - 0
+     - 114 endpoints missed on ``kerry_ce_lp``; the release layouts kept instead
+   * - R40
+     - release 1.5: the start layouts (release 1.4 DEF files rebuilt) and the register port's ECO on them, the record reset ECO on those; clones rel15 (99a61ef) and rel15b (8879c9f, b3b8ae6)
+     - GDS; all ten levels SIGNOFF OPEN (goals), own checks passed, hand-offs written
+     - sign-off +0.264, +0.052 (115 MHz); +0.365, +0.166 (125 MHz); +0.164, +0.164 (compact); +0.304, +0.282 (spare); +0.198, +0.198 (low-power)
+     - 0
+     - sign-off +0.110 to +0.124
+     - 0
+     - 0 (main rules, ten levels)
+     - base ECOs 3 to 4 cells added, 1 removed; DEF files in the run record
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1
