@@ -180,26 +180,38 @@ Layout
 ======
 
 The ECO is a stage of the flow on the routed database of the base revision
-(``make eco``). The patched RTL is synthesized with the base revision's
-script. The router's netlist update then turns the base revision's
-synthesized netlist into the patched one and keeps every cell that still
-serves, and the cells it adds and the pins it rewires are written out as a
+(``make eco``). The base revision's layout is itself the same stage on the
+start layout, with the register port brought to the level's RTL (Kerry-CE
+Integration Notes, Building), and it keeps the start netlist's cell names
+outside the register port. So the ECO's edits are found on the start RTL: the
+start RTL and the start RTL with the patch are synthesized with the base
+revision's script, and the router's netlist update turns the first netlist
+into the second and keeps every cell that still serves, and the cells it adds and the pins it rewires are written out as a
 list of edits. The routed database cannot take that update directly, because
 its scan flops, clock tree and repair buffers are not in the synthesized
 netlist and would be removed.
 
 Timing repair in the base layout resized, buffered and restructured logic, and
 in places inverted a net while its driver kept its name (the tlast inverter
-that feeds the new throttle is one). Before the edits are replayed, both
-netlists are simulated with the same random values on every register output,
-macro output and input port (``scripts/eco_trust.py``). A driver whose output
+that feeds the new throttle is one). Before the edits are replayed, the start
+netlist and the base revision's routed netlist are simulated with the same
+random values on every register output, macro output and input port
+(``scripts/eco_trust.py``). A driver whose output
 differs, or which the layout removed, is rebuilt from the synthesized netlist
 back to cells whose outputs match. A rewired pin must belong to a cell that
 keeps its function and inputs.
 
 ``flow/eco.tcl`` replays the edits. New cells start at the centre of the
-cells they connect to and are legalized with every start cell locked, so that
-no start cell moves. The new flop becomes a scan flop, takes the nearest leaf
+cells they connect to (a new cell that connects only to new cells, in a second
+pass, at the centre of those placed in the first) and are legalized with every
+start cell locked, so that no start cell moves. A cell that the update removes
+goes once nothing reads it; where a repair cell of the routed block still reads
+its output beside the loads that the edits moved off it, and all those loads
+went to one driver, the repair cell follows them. A new cell that reads an
+input port takes the port's buffer output, so that the port still meets its
+buffer alone. A new cell whose name the routed block already has, such as a
+copy that the base revision's own ECO made of the same cell, takes the name
+with a number added. The new flop becomes a scan flop, takes the nearest leaf
 of the ungated core clock tree that has room under the fanout limit of 8, and
 enters the scan chain just ahead of the flop whose leaf it shares. Only the
 nets whose pins changed lose their wires and are routed again.

@@ -1629,19 +1629,19 @@ left unread (``remap50605``, ``remap50606``, named in the level's frozen
 exceptions) and routed 36 nets again; it moved no start cell, and the frozen
 check passed 7 of 7. Sign-off setup is +0.198 ns, the base layout's own worst
 path, and hold +0.115 ns; power 99.24 mW, IR drop 0.110%, clock as the base.
-The level ended SIGNOFF FAIL in run R37 on the mutant check alone: its run of
-``+test=both_resets +verilator+rand+reset+2`` without a mutant, on the RTL as
-the check's own reader takes it, saw output beats of random data at 195.7 ns,
-just after the resets. Run R38 found the cause in the check's simulation, not
-in the block: from two-state random start values the synchronized core reset
-can be low from time zero and then has no falling edge, so the flip-flops
-behind clock gates that stay shut through the reset keep their start values,
-which silicon clears by the reset's level; the simulator's seed decides the
-run at every level, the release 1.0 RTL included (design review DR-40). The
-item is a ``tool:`` row of ``signoff/pending``, ``make reset-starts`` runs
-the same run from 40 seeds with the reset's edge given at time zero and
-passes on the 115 MHz and low-power revisions, and the level ended SIGNOFF OPEN in R38, with the
-kit's extra DRC rules passed on its final layout (0 markers in 862 rules).
+The level's mutant check, whose unmutated run of ``+test=both_resets
++verilator+rand+reset+2`` failed in run R37 from random start values, passes
+on the release 1.5 testbench and RTL (run R40). The cause of that miss stays
+listed: from two-state random start values the synchronized core reset can be
+low from time zero and then has no falling edge in an event-driven
+simulation, so the flip-flops behind clock gates that stay shut through the
+reset keep their start values, which silicon clears by the reset's level; the
+simulator's seed decides such a run at every level (design review DR-40).
+``make reset-starts`` runs it from 40 seeds with the reset's edge given at
+time zero and passes on the 115 MHz and low-power revisions. In release 1.5
+the level is the record reset ECO on the mended ``kerry_ce_lp`` layout, with
+the same cells, removals and setup slack as above, and ended SIGNOFF OPEN on
+the latency goal alone (run R40).
 A chip team that simulates the block from two-state random values should
 give a reset that starts low its edge at time zero in the same way.
 
@@ -1662,24 +1662,28 @@ levels, a speed grade or the compact outline, which ``GRADE`` selects.
    * - 115 (default)
      - ``kerry_ce``, ``kerry_ce_eco``
      - ``signoff/kerry_ce.toml``, ``signoff/kerry_ce_eco.toml``
-     - ``build/flow``, ``build/eco/flow``
+     - ``build/flow``, ``build/eco/flow``; start layout ``build/start/flow``
    * - 125
      - ``kerry_ce_125``, ``kerry_ce_125_eco``
      - ``signoff/kerry_ce_125.toml``, ``signoff/kerry_ce_125_eco.toml``
-     - ``build/grade_125/flow``, ``build/grade_125/eco/flow``
+     - ``build/grade_125/flow``, ``build/grade_125/eco/flow``; start layout
+       ``build/grade_125/start/flow``
    * - compact
      - ``kerry_ce_compact``, ``kerry_ce_compact_eco``
      - ``signoff/kerry_ce_compact.toml``, ``signoff/kerry_ce_compact_eco.toml``
-     - ``build/compact/flow``, ``build/compact/eco/flow``
+     - ``build/compact/flow``, ``build/compact/eco/flow``; start layout
+       ``build/compact/start/flow``
    * - spare
      - ``kerry_ce_spare``, ``kerry_ce_spare_eco``
      - ``signoff/kerry_ce_spare.toml``, ``signoff/kerry_ce_spare_eco.toml``
-     - ``build/spare/flow``, ``build/spare/eco/flow``
+     - ``build/spare/flow``, ``build/spare/eco/flow``; start layout
+       ``build/spare/start/flow``
    * - lp
      - ``kerry_ce_lp``, ``kerry_ce_lp_eco``
      - ``signoff/kerry_ce_lp.toml``, ``signoff/kerry_ce_lp_eco.toml``
-     - ``build/lp/flow``, ``build/lp/eco/flow``; sources in ``build/lp/src``
-       and ``build/lp/eco/src``
+     - ``build/lp/flow``, ``build/lp/eco/flow``; start layout
+       ``build/lp/start/flow``; sources in ``build/lp/src`` and
+       ``build/lp/eco/src``
 
 The grade selects the sign-off configurations, whose modes give the core
 period to both SDCs (``CORE_PERIOD_NS``), the design description and the
@@ -1697,6 +1701,21 @@ applies the record reset patch on top of that copy, and
 ``flow/grade_lp.tcl`` turns on the ECO stage's net repair (section Low-power
 revision).
 
+Every pair's layouts start from a start layout: the layout stages (floorplan
+to finish) run in the grade's ``start/flow`` folder on the start RTL, a copy
+of the level's RTL with ``eco/start_register_port.patch`` applied, which gives
+the register port whose held request fields load without the port's reset, as
+the release 1.4 layouts were built. The start layouts rebuild to the release
+1.4 DEF files. The base revision's layout is the ECO stage on the start
+layout's routed database, with the edits between the start RTL's synthesized
+netlist and the level's (a few cells in the register port), and the ECO
+revision's layout is the ECO stage on the base revision's routed database,
+with the record reset patch's edits found on the start RTL (between the start
+netlist and that of the start RTL with the patch), whose cell names the base
+revision keeps outside the register port. The ECO revision's own RTL is
+synthesized too, for sign-off. ``make start-TARGET`` runs a layout target on the
+start layout, such as ``make start-place`` or ``make start-check_floorplan``.
+
 .. list-table:: Make targets
    :header-rows: 1
    :widths: 30 70
@@ -1713,8 +1732,15 @@ revision).
    * - ``make drc-extra``
      - the kit's extra DRC rules on both layouts of a grade, which the
        sign-off configurations leave out
+   * - ``make finish``
+     - the start layout, then the base revision's layout by the ECO stage on
+       it
    * - ``make eco``
      - the ECO revision alone, from the base layout
+   * - ``make start-place``, ``make start-flow-ci``
+     - the start layout through legal placement, and with its checks
+   * - ``make eco-early``
+     - the ECO revision's early sign-off on its synthesized netlist
    * - ``make handoff``, ``make eco-handoff``
      - the hand-off sets of the base and ECO revisions (section Views)
    * - ``make latency_probe``
@@ -1751,8 +1777,9 @@ revision).
      - the sign-off command's equivalence check of the ECO's netlist against
        the unpatched RTL's synthesis, which must fail
 
-The own checks of ``make signoff`` are the floorplan and scan targets, the
-clock insertion delay and skew, scan shift through every chain, a four-state
+The own checks of ``make signoff`` are the floorplan and scan targets on the
+start layout's placement, which the base revision keeps, the clock insertion
+delay and skew, scan shift through every chain, a four-state
 simulation of the final netlist and equivalence with the RTL. The hand-off
 manifests name the commit that was checked out when the run began, and say
 whether the tree differed from it then or was changed by the run.
@@ -1765,16 +1792,18 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
 - the sign-off command's function checks (lock, design, bench, coverage,
   mutants) on both 115 MHz revisions, the testbench and coverage on both
   125 MHz revisions, the lock and design checks on both compact
-  revisions and both spare revisions, and the testbench and coverage on both
-  low-power revisions,
+  revisions and both spare revisions, and the testbench, coverage and mutants
+  on both low-power revisions,
 - the latency probe over every testbench run, with its bounds on the beats in
   flight,
-- synthesis and the layout through legal placement, with the floorplan and
-  scan check and the check for unconstrained endpoints, illegal macros and
+- synthesis and the start layout through legal placement, with the floorplan
+  and scan check and the check for unconstrained endpoints, illegal macros and
   unconnected supplies,
-- the sign-off command's early constraint check on the placed DEF,
-- the compact outline, the spare revision and the low-power revision through
-  legal placement, with the same checks and the early constraint check,
+- the sign-off command's early check (``signoff run --early``) of every level:
+  each base level on its grade's placed start DEF, each ECO level on its
+  synthesized netlist,
+- the 125 MHz grade, the compact outline, the spare revision and the
+  low-power revision through legal placement, with the same checks,
 - the low-power revision's port traces against the base RTL's on every
   testbench run, for both revisions, and the comparison seen to fail on a
   changed trace,
@@ -1782,12 +1811,13 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
   and both low-power revisions, built so that a reset low from time zero
   acts, and on the low-power RTL with one register's reset taken out, which
   must fail (``make reset-starts``, ``make reset-starts-test``),
-- the equivalence proof of the placed netlist against the RTL.
+- the equivalence proof of the placed start netlist against the start RTL.
 
-These run in seven parts side by side: the 115 MHz base function checks, its
-ECO revision's function checks followed by both revisions' runs from random
-starts, the 115 MHz layout steps in the order above,
-and one part for each other grade. Each part runs its steps one after
+First the grades' source copies are made, one grade after another; then eight
+parts run side by side: the 115 MHz base function checks, its ECO revision's
+function checks and early check followed by both revisions' runs from random
+starts, the 115 MHz layout steps in the order above, the low-power revisions'
+mutant checks, and one part for each other grade. Each part runs its steps one after
 another and writes folders that no other part writes (each grade has its
 build folder, each sign-off run its own output folder); if a part fails,
 make waits for the others and ``make ci`` fails.
@@ -1810,6 +1840,14 @@ make waits for the others and ``make ci`` fails.
    * - the landing check of release 1.0.1, without the 125 MHz testbench
      - 13 min 22 s
      -
+   * - ``.ci/run`` from a clean clone of commit b3b8ae6, empty HOME, eight
+       parts side by side, ``SIGNOFF_CORES=4``, beside two sign-off runs
+     - 13 min 18 s
+     - R40
+   * - the same from a clean clone of commit 8879c9f, beside two sign-off
+       runs and hand-offs
+     - 11 min 28 s
+     - R40
    * - ``.ci/run`` from a clean clone of commit 4daaa01, empty HOME, seven
        parts side by side, beside the release run's ECO build and DRC
      - 14 min 39 s
@@ -1869,8 +1907,8 @@ make waits for the others and ``make ci`` fails.
    * - ``scripts/``
      - the project's own checks and generators
    * - ``eco/``
-     - the ECO revision's patch of the RTL, model and testbench, and its make
-       include
+     - the ECO revision's patch of the RTL, model and testbench, its make
+       include, and the start patch of the register port
    * - ``signoff/``
      - the sign-off configurations of the four levels and the part they
        share, the locked limits of both grades, the IR-drop feed points and

@@ -2,6 +2,191 @@
 Kerry-CE Release Notes
 ======================
 
+Release 1.5
+===========
+
+Release 1.5 mends the register port in every level: the held request fields
+(write flag, address, data) load only at the start of a new request while
+the port's synchronized reset is high, so a write that the host shows only
+while ``reg_rst_n`` is low is never performed (Kerry-CE Interface, Resets,
+``reg_rst_n`` alone). Before, with the port in reset, the fields reloaded
+from the pins at every reg_clk edge, and the core could perform them under
+the abandoned access's handshake. The locked testbench's ``+test=reg_reset``
+now holds that case; it failed on the release 1.4 RTL and passes on the
+mended RTL of every revision. Nothing else changes in function.
+
+All ten layouts are the release 1.4 layouts with the mend brought in by the
+ECO stage on their routed databases: each grade's start layout, built from
+the RTL with the released register port (``eco/start_register_port.patch``),
+rebuilds to its release 1.4 DEF file; the base revision is the ECO stage on
+it, a few cells in the register port; and the ECO revision is the record
+reset patch's edits, found on the start RTL, replayed on the base revision
+(Kerry-CE Integration Notes, Building). A new run of every level on the
+mended RTL missed setup on four levels and was taken back (run R39).
+
+Changes
+-------
+
+.. list-table:: Changes in release 1.5
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Change
+     - Record
+   * - register port
+     - ``request_start`` also needs the port's reset high
+       (``rtl/kce_reg_port.sv``); Kerry-CE Specification, Clocks, resets,
+       scan and clock gating, and design review DR-10 say so
+     - runs R39, R40
+   * - testbench
+     - the locked testbench with ``write_shown_in_reset`` in
+       ``+test=reg_reset`` (16 reset offsets after a registered write)
+     - run R39
+   * - start layouts
+     - the layout stages run on the start RTL in each grade's
+       ``start/flow``; ``make start-TARGET`` runs a layout target there
+     - run R40
+   * - base revisions
+     - the ECO stage on the start layout's routed database
+     - run R40
+   * - ECO revisions
+     - the record reset patch's edits found on the start RTL, replayed on
+       the base revision's routed database
+     - run R40
+   * - ECO stage
+     - a new cell that reads an input port takes the port's buffer output;
+       a repair cell that reads a removed cell's output beside the moved
+       loads follows them; a new cell that connects only to new cells is
+       placed in the second pass; a new cell whose name the block has takes
+       the name with a number added
+     - runs R39, R40
+   * - open items
+     - the low-power ECO level's mutant-check ``tool:`` row dropped: the
+       check passes on this testbench and RTL
+     - run R40
+
+No script or patch of an earlier ECO or metal change was left unused by the
+new layouts: the record reset patch, both ECO stages, the spare mapping and
+the levels' frozen exceptions all serve the R40 layouts.
+
+Results
+-------
+
+.. list-table:: Release 1.5 levels (sign-off, run R40)
+   :header-rows: 1
+   :widths: 22 16 16 12 34
+
+   * - Level
+     - Setup, hold (ns)
+     - Power (mW)
+     - IR drop
+     - Verdict
+   * - ``kerry_ce``
+     - +0.264, +0.124
+     - 106.15
+     - 0.144%
+     - OPEN, latency goal; 28 passed
+   * - ``kerry_ce_eco``
+     - +0.052, +0.124
+     - 106.17
+     - 0.144%
+     - OPEN, latency goal; 29 passed; 13 cells added, none moved
+   * - ``kerry_ce_125``
+     - +0.365, +0.110
+     - 117.65
+     - 0.116%
+     - OPEN, latency goal; 28 passed
+   * - ``kerry_ce_125_eco``
+     - +0.166, +0.110
+     - 117.67
+     - 0.116%
+     - OPEN, latency goal; 29 passed; 24 added, 5 removed (listed)
+   * - ``kerry_ce_compact``
+     - +0.164, +0.112
+     - 108.81
+     - 0.092%
+     - OPEN, latency and die area goals; 28 passed
+   * - ``kerry_ce_compact_eco``
+     - +0.164, +0.111
+     - 108.83
+     - 0.092%
+     - OPEN, latency and die area goals; 29 passed; 14 added
+   * - ``kerry_ce_spare``
+     - +0.304, +0.122
+     - 107.36
+     - 0.140%
+     - OPEN, latency goal; 28 passed
+   * - ``kerry_ce_spare_eco``
+     - +0.282, +0.122
+     - 107.36
+     - 0.140%
+     - OPEN, latency goal; 29 passed; metal only, 12 spares wired
+   * - ``kerry_ce_lp``
+     - +0.198, +0.114
+     - 99.23
+     - 0.110%
+     - OPEN, latency goal; 28 passed; power goal 101.0 mW met
+   * - ``kerry_ce_lp_eco``
+     - +0.198, +0.114
+     - 99.24
+     - 0.110%
+     - OPEN, latency goal; 29 passed; 20 added, 2 removed (listed)
+
+Every level's own checks passed and its hand-off set was written with the
+hand-off timing matching sign-off. Against release 1.4 every figure is the
+same within the last digit but the 115 MHz ECO level's setup slack (+0.052
+ns against +0.263 ns); the start layouts are the release 1.4 DEF files, and
+each base revision's ECO added three or four cells in the register port. The
+landing check passed from clean clones in 11 min 28 s and 13 min 18 s
+(run R40).
+
+Open items
+----------
+
+- The latency goal of 13 cycles: 21 in the one-bank records of design review
+  DR-24, pending at all ten levels, as before.
+- The compact die area goal: 3,439,068 um2 against 3,340,000, as before.
+- The 115 MHz ECO level's setup slack is +0.052 ns, against +0.263 ns in
+  release 1.4: its rebuilt tlast inverter now reads ``s_axis_tlast`` behind
+  the port's buffer, on the ready path, and that grade's ECO stage does not
+  size new cells for setup.
+- The kit's extra DRC rules were not run on the release 1.5 layouts.
+- The rest as in release 1.4 (the README's list).
+
+Release 1.4.2
+=============
+
+Release 1.4.2 changes the landing check alone: RTL, testbench, constraints,
+flow and layouts are those of release 1.4.1.
+
+.. list-table:: Changes in release 1.4.2
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Change
+   * - early sign-off of every level
+     - ``make ci`` runs ``signoff run --early`` on all ten levels: each base
+       level on its grade's placed DEF (the 125 MHz base level is now placed
+       in CI too, so its 8.0 ns period and maximum-delay bounds are held at
+       every landing), each ECO level on its synthesized netlist (``make
+       eco-early``), where no taps are judged, since its layout needs the
+       routed base
+   * - mutants of the low-power sources
+     - ``make ci`` runs the mutant check on the low-power RTL and its ECO
+       revision (``ci-lp-mutants``), whose RTL is not the other grades'; the
+       other speed grade, the compact outline and the spare revision run the
+       115 MHz RTL, whose mutants CI checks
+   * - parts
+     - the grades' source copies are made first (``ci-sources``), and eight
+       parts run side by side; a part that runs beside another of the same
+       grade reads the copies without making them again (``SOURCES_MADE=1``),
+       and a function run names its output folder (``FUNCTION_RUN``)
+
+No step of the landing check is left out for time or tools. The landing
+check's time is in the run record of release 1.5.
+
 Release 1.4.1
 =============
 
