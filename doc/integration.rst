@@ -1840,6 +1840,10 @@ make waits for the others and ``make ci`` fails.
    * - the landing check of release 1.0.1, without the 125 MHz testbench
      - 13 min 22 s
      -
+   * - ``.ci/run`` from a clean clone of commit c1b4560, empty HOME, eight
+       parts side by side, nothing else running
+     - 10 min 12 s
+     - R40
    * - ``.ci/run`` from a clean clone of commit b3b8ae6, empty HOME, eight
        parts side by side, ``SIGNOFF_CORES=4``, beside two sign-off runs
      - 13 min 18 s

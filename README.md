@@ -27,7 +27,8 @@ die area at the compact pair), with own checks passed and hand-off sets
 written. Every earlier ECO script and patch still serves the new layouts. Releases
 1.4.1 and 1.4.2 corrected the documents and made CI hold
 every level to its constraints. CI passed from a clean clone with an empty
-HOME in 13 min 18 s (commit b3b8ae6, beside two sign-off runs; R40). Open, one line each (causes in the Kerry-CE Release
+HOME in 10 min 12 s (commit c1b4560, nothing else running; 13 min 18 s
+from commit b3b8ae6 beside two sign-off runs, R40). Open, one line each (causes in the Kerry-CE Release
 Notes):
 
 - latency goal of 13 cycles: 21 in the one-bank records of DR-24, pending at all ten levels
