@@ -291,7 +291,9 @@ Landing check
 ``.ci/run`` with an empty HOME and ``SIGNOFF_CORES=4`` passed from a clean
 clone of commit 8879c9f (``/work/ci40``) in 11 min 28 s and from a clean clone
 of commit b3b8ae6 (``/work/ci41``) in 13 min 18 s, each beside two sign-off
-runs of R40. Both ran the early sign-off of all ten levels (each PARTIAL with
+runs of R40, and from a clean clone of commit c1b4560, the records and
+documents of the release, in 10 min 12 s with nothing else running (without
+``SIGNOFF_CORES``). Both ran the early sign-off of all ten levels (each PARTIAL with
 its checks passed; the base levels on their placed start DEF, where the early
 run judges no taps since the kit needs none, the ECO levels on their
 synthesized netlists), the mutant check of both low-power revisions (2 of 2
