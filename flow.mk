@@ -87,12 +87,17 @@ START_RTL := $(addprefix $(START_SOURCE_DIR)/,$(RTL_NAMES))
 $(GRADE_DIR)/start/src.inputs: FORCE $(if $(GRADE_SOURCE_DIR),$(GRADE_DESIGN))
 	$(call inputs_hash,$(LEVEL_RTL) $(START_PATCH),$(RTL_NAMES))
 
+# $(call start_copy,FOLDER,RTL FILES): the files in FOLDER/rtl with the start patch applied
+define start_copy
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp $(2) $(1)/rtl/
+	patch -p1 -s -d $(1) < $(START_PATCH)
+	touch $(1)/done
+endef
+
 $(START_SOURCE_DIR)/done: $(GRADE_DIR)/start/src.inputs
-	rm -rf $(START_SOURCE_DIR)
-	mkdir -p $(START_SOURCE_DIR)/rtl
-	cp $(LEVEL_RTL) $(START_SOURCE_DIR)/rtl/
-	patch -p1 -s -d $(START_SOURCE_DIR) < $(START_PATCH)
-	touch $@
+	$(call start_copy,$(START_SOURCE_DIR),$(LEVEL_RTL))
 
 # start-TARGET: TARGET on the start layout, such as start-place or start-check_floorplan
 start-%: $(START_SOURCE_DIR)/done
@@ -134,10 +139,8 @@ START_NETLIST := $(START_BUILD)/synth/$(DESIGN_TOP).v
 START_FINAL := $(START_BUILD)/final
 BASE_STAGE_SCRIPTS := flow/eco.tcl flow/scan.tcl flow/reports.tcl flow/eco_ports.tcl
 
-.PHONY: start-layout-built
-start-layout-built: start-layout
-
-$(BASE_BUILD)/trust.inputs: FORCE start-layout-built
+# start-layout (start-TARGET above) brings the start layout up to date
+$(BASE_BUILD)/trust.inputs: FORCE start-layout
 	$(call inputs_hash,scripts/eco_trust.py $(START_NETLIST) $(START_FINAL)/$(DESIGN_TOP).v,trust)
 
 $(BASE_BUILD)/trust.txt: $(BASE_BUILD)/trust.inputs
@@ -152,7 +155,7 @@ $(BASE_BUILD)/edits.tcl: $(BASE_BUILD)/edits.inputs
 	SDC_FILE=$(FLOW_SDC) $(RUN_ECO_EDITS) > $(BASE_BUILD)/logs/edits.log 2>&1 || (rm -f $@; tail -20 $(BASE_BUILD)/logs/edits.log; false)
 	@grep -E '^eco:' $(BASE_BUILD)/logs/edits.log
 
-$(BASE_BUILD)/finish.inputs: FORCE $(BASE_BUILD)/edits.tcl start-layout-built
+$(BASE_BUILD)/finish.inputs: FORCE $(BASE_BUILD)/edits.tcl start-layout
 	$(call inputs_hash,$(FLOW_SCRIPTS) $(BASE_STAGE_SCRIPTS) $(FLOW_SDC) $(BASE_BUILD)/edits.tcl $(START_BUILD)/finish.odb,base)
 
 $(BASE_BUILD)/finish.odb: $(BASE_BUILD)/finish.inputs
@@ -296,17 +299,13 @@ $(GRADE_DIR)/start/eco/src.inputs: FORCE $(ECO_SOURCES)
 	$(call inputs_hash,$(addprefix $(ECO_SOURCE_DIR)/,$(RTL_NAMES)) $(START_PATCH),$(RTL_NAMES))
 
 $(START_ECO_SOURCE_DIR)/done: $(GRADE_DIR)/start/eco/src.inputs
-	rm -rf $(START_ECO_SOURCE_DIR)
-	mkdir -p $(START_ECO_SOURCE_DIR)/rtl
-	cp $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_NAMES)) $(START_ECO_SOURCE_DIR)/rtl/
-	patch -p1 -s -d $(START_ECO_SOURCE_DIR) < $(START_PATCH)
-	touch $@
+	$(call start_copy,$(START_ECO_SOURCE_DIR),$(addprefix $(ECO_SOURCE_DIR)/,$(RTL_NAMES)))
 
 start-eco-synth: $(START_ECO_SOURCE_DIR)/done
 	$(MAKE) synth FLOW_BUILD=$(START_ECO_BUILD) RTL_FILES="$(addprefix $(START_ECO_SOURCE_DIR)/,$(RTL_NAMES))"
 
 # cells of the start netlist whose outputs the base revision's routed netlist still carries
-$(ECO_BUILD)/trust.inputs: FORCE start-layout-built $(BASE_FINAL)/$(DESIGN_TOP).gds
+$(ECO_BUILD)/trust.inputs: FORCE start-layout $(BASE_FINAL)/$(DESIGN_TOP).gds
 	$(call inputs_hash,scripts/eco_trust.py $(START_NETLIST) $(BASE_FINAL)/$(DESIGN_TOP).v,trust)
 
 $(ECO_BUILD)/trust.txt: $(ECO_BUILD)/trust.inputs

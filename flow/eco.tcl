@@ -23,25 +23,12 @@ set eco_dir $::env(ECO_BUILD)
 set new_cells {}
 set clock_pins {}
 
-# A new cell whose name the routed block already has (a copy that an earlier
-# ECO on this block made of the same cell, say) takes the name with a number
-# added, and the edits' later lines that name it mean the new cell.
-set renamed [dict create]
-proc edit_name {name} {
-  global renamed
-  if {[dict exists $renamed $name]} {
-    return [dict get $renamed $name]
-  }
-  return $name
-}
-
 proc driver_net {kind args} {
   set block [ord::get_db_block]
   if {$kind eq "port"} {
     return [port_side_net [lindex $args 0]]
   }
   lassign $args inst_name pin_name
-  set inst_name [edit_name $inst_name]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "eco: no cell $inst_name"
@@ -59,22 +46,12 @@ proc touch {net} {
   }
 }
 
+# the block refuses a name it has, so a clash stops the stage here
 proc eco_cell {name master} {
-  global new_cells renamed
-  set block [ord::get_db_block]
-  set final $name
-  set number 1
-  while {[$block findInst $final] ne "NULL"} {
-    incr number
-    set final ${name}_$number
-  }
-  if {$final ne $name} {
-    dict set renamed $name $final
-    puts "eco: new cell $name is $final, since the block has a cell $name"
-  }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $final]
+  global new_cells
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
-    error "eco: no cell $final of $master made"
+    error "eco: no new cell $name of $master made; the block has a cell of that name"
   }
   lappend new_cells $inst
 }
@@ -83,16 +60,16 @@ proc eco_cell {name master} {
 proc eco_input {inst_name pin_name kind args} {
   global clock_pins
   if {$kind eq "port" && [lindex $args 0] in {core_clk reg_clk}} {
-    lappend clock_pins [list [edit_name $inst_name] $pin_name [lindex $args 0]]
+    lappend clock_pins [list $inst_name $pin_name [lindex $args 0]]
     return
   }
-  set iterm [[[ord::get_db_block] findInst [edit_name $inst_name]] findITerm $pin_name]
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
   $iterm connect [driver_net $kind {*}$args]
   touch [$iterm getNet]
 }
 
 proc eco_move {inst_name pin_name kind args} {
-  set iterm [[[ord::get_db_block] findInst [edit_name $inst_name]] findITerm $pin_name]
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect [driver_net $kind {*}$args]
