@@ -209,9 +209,8 @@ goes once nothing reads it; where a repair cell of the routed block still reads
 its output beside the loads that the edits moved off it, and all those loads
 went to one driver, the repair cell follows them. A new cell that reads an
 input port takes the port's buffer output, so that the port still meets its
-buffer alone. A new cell whose name the routed block already has, such as a
-copy that the base revision's own ECO made of the same cell, takes the name
-with a number added. The new flop becomes a scan flop, takes the nearest leaf
+buffer alone. A new cell whose name the routed block already has stops the
+stage. The new flop becomes a scan flop, takes the nearest leaf
 of the ungated core clock tree that has room under the fanout limit of 8, and
 enters the scan chain just ahead of the flop whose leaf it shares. Only the
 nets whose pins changed lose their wires and are routed again.

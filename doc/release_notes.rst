@@ -58,8 +58,8 @@ Changes
      - a new cell that reads an input port takes the port's buffer output;
        a repair cell that reads a removed cell's output beside the moved
        loads follows them; a new cell that connects only to new cells is
-       placed in the second pass; a new cell whose name the block has takes
-       the name with a number added
+       placed in the second pass; a new cell whose name the block has stops
+       the stage with that name
      - runs R39, R40
    * - open items
      - the low-power ECO level's mutant-check ``tool:`` row dropped: the

@@ -127,9 +127,11 @@ Within R40 the stage met three faults, each mended and run again:
   base revision's netlist as its own ECO had left it: the record reset ECO
   rebuilt the same 13 request-field cells that the register port's ECO had
   rebuilt, the block refused their names, and the stage stopped on a missing
-  cell. A new cell whose name the block has takes the name with a number
+  cell. A new cell whose name the block has took the name with a number
   added (commit 8879c9f); the low-power ECO then ended at +0.381 ns in the
-  flow.
+  flow. With the edits found on the start RTL (below) no level made such a
+  cell, so commit 7f85020 took the renaming back: a clash now stops the stage
+  with the cell's name.
 - ``kerry_ce_125_eco`` at commit 8879c9f, edits found the same way: the
   netlist update rebuilt 965 cells for the routed netlist and routed 1,688
   nets again, ending at -4.319 ns in the flow, since a fresh synthesis of the
@@ -277,6 +279,17 @@ checks and hand-offs ran at b3b8ae6 on the layouts judged at 8879c9f.
      - floorplan 0 misses (street 55.0%); clock 2.512 / 1.140 ns, 0.460 /
        0.221 ns skew on both; scan shift, four-state and equivalence passed
        on both
+
+Rebuilt at commit 7f85020
+=========================
+
+After commit 7f85020 (the ECO stage's renaming taken back, the start-patch
+copy written once), ``make finish eco`` of all five grades in rel15b rebuilt
+every base revision and every ECO revision whose stage script changed (the
+spare ECO's metal-only stage did not) to the same DEF files as above: 1ccd0d6c,
+07e282b2, 2bd2ddf3, 148c56a5, aa651836, 70dd8e94, 5ddec872, 43cba990,
+79fd0a2b, and f6e05f64 as it stood. So the sign-off, own checks and hand-offs
+above stand for the layouts of that commit.
 
 Not run
 =======

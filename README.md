@@ -76,7 +76,8 @@ Notes):
 | sign-off verdict | SIGNOFF PASS | OPEN, latency goal; 28 passed | OPEN, latency goal; 29 passed | OPEN, latency goal; 28 passed | OPEN, latency goal; 29 passed |
 
 Figures are from run R40 (clean clones at commits 99a61ef, 8879c9f and
-b3b8ae6; run record "R40 Release 1.5") unless a cell names another run. The
+b3b8ae6; run record "R40 Release 1.5") unless a cell names another run; all
+ten layouts rebuilt to the same DEF files at commit 7f85020. The
 latency probe's figures are R15's (commit c9a9df3) on the same datapath RTL.
 Clock figures are the project's clock check on sign-off's corner RC.
 
