@@ -12,8 +12,8 @@ SIGNOFF_FLAGS ?=
 # or GRADE=compact; CI and the whole sign-off take every pair.
 
 # landing checks: function of both revisions of every grade, the latency probe with its
-# bounds on the beats in flight, flow through placement, the early sign-off of all ten
-# levels, equivalence. The parts write folders of their own (each grade has its build
+# bounds on the beats in flight, the head write queues' drain order, flow through
+# placement, the early sign-off of all ten levels, equivalence. The parts write folders of their own (each grade has its build
 # folder, each sign-off run its --out), so they run side by side; each part runs its
 # steps one after another. The grades' source copies, which several parts read, are
 # made first.
@@ -26,9 +26,10 @@ ci-sources:
 	$(foreach grade,$(GRADES),$(MAKE) -j1 GRADE=$(grade) eco-src &&) true
 
 # the ECO revision's function and early sign-off, then both revisions' runs from
-# random starts, which use its sources
+# random starts and their head write queues' drain order, which use its sources,
+# with the drain order check seen to fail on a copy of the RTL that drains out of order
 ci-eco-function:
-	$(MAKE) -j1 eco-function eco-early reset-starts
+	$(MAKE) -j1 eco-function eco-early reset-starts head-queue-check-test
 
 ci-layout:
 	$(MAKE) -j1 latency_probe start-flow-ci early start-equivalence
@@ -50,13 +51,14 @@ ci-lp-mutants:
 # CI checks their limits.
 # The low-power revision has sources of its own: CI runs the testbench, coverage
 # and mutants on them (ci-lp-mutants), and compares its port traces with the base
-# RTL's on every testbench run, with the comparison seen to fail once, and runs
-# both revisions from random starts, with a lost reset seen to fail.
+# RTL's on every testbench run, with the comparison seen to fail once, runs
+# both revisions from random starts, with a lost reset seen to fail, and judges
+# both revisions' head write queues' drain order, since its head unit has a patch.
 LAYOUT_GRADES := compact spare
 SOURCE_GRADES := lp
 CI_GRADE_STEPS := function eco-function start-flow-ci early eco-early FUNCTION_CHECKS=lock,design,bench,coverage
 CI_LAYOUT_GRADE_STEPS := function eco-function start-flow-ci early eco-early FUNCTION_CHECKS=lock,design
-CI_SOURCE_GRADE_STEPS := function eco-function start-flow-ci early eco-early port-traces-test reset-starts-test FUNCTION_CHECKS=lock,design,bench,coverage
+CI_SOURCE_GRADE_STEPS := function eco-function start-flow-ci early eco-early port-traces-test reset-starts-test head-queue-check FUNCTION_CHECKS=lock,design,bench,coverage
 
 ci-grade-%:
 	$(MAKE) -j1 GRADE=$* $(if $(filter $*,$(LAYOUT_GRADES)),$(CI_LAYOUT_GRADE_STEPS),$(if $(filter $*,$(SOURCE_GRADES)),$(CI_SOURCE_GRADE_STEPS),$(CI_GRADE_STEPS)))
@@ -158,3 +160,4 @@ include tests/latency_probe.mk
 include tools/port_trace.mk
 include tests/port_trace.mk
 include tests/reset_start.mk
+include tests/head_queue_check.mk
