@@ -2,10 +2,6 @@
 """The testbench's runs from a random start, repeated from many simulator seeds.
 
   reset_starts.py run BINARY --design DESIGN --out DIR [--seeds N] [--jobs N]
-  reset_starts.py lose-reset DESIGN OUT --file NAME --line TEXT
-      copy DESIGN's RTL into OUT/rtl with the one line TEXT (a register's
-      reset value) taken out of the file NAME, and write OUT/design.json that
-      names the copy, for the check that a lost reset fails the runs
 
 run: runs every run of DESIGN's bench whose plusargs ask for random register values
 (+verilator+rand+reset+2) once for each simulator seed 1 to N, with the first
@@ -91,33 +87,6 @@ def command_run(args):
         sys.exit(f"reset starts: failed: {', '.join(failed)}")
 
 
-def command_lose_reset(args):
-    data = json.loads(pathlib.Path(args.design).read_text())
-    out = pathlib.Path(args.out)
-    (out / "rtl").mkdir(parents=True, exist_ok=True)
-    files = []
-    edited = 0
-    for name in data["files"]:
-        source = pathlib.Path(name)
-        target = out / "rtl" / source.name
-        text = source.read_text()
-        if source.name == args.file:
-            lines = text.splitlines(keepends=True)
-            matches = [i for i, line in enumerate(lines) if line.strip() == args.line]
-            if len(matches) != 1:
-                sys.exit(f"reset starts: {name} holds the line '{args.line}' {len(matches)} times, not once")
-            del lines[matches[0]]
-            text = "".join(lines)
-            edited += 1
-        target.write_text(text)
-        files.append(str(target))
-    if edited != 1:
-        sys.exit(f"reset starts: {args.design} names no file {args.file}")
-    data["files"] = files
-    (out / "design.json").write_text(json.dumps(data, indent=2) + "\n")
-    print(f"reset starts: {args.file} without '{args.line}' in {out}")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -128,12 +97,6 @@ def main():
     run.add_argument("--seeds", type=int, default=40)
     run.add_argument("--jobs", type=int, default=4)
     run.set_defaults(handler=command_run)
-    lose = commands.add_parser("lose-reset")
-    lose.add_argument("design")
-    lose.add_argument("out")
-    lose.add_argument("--file", required=True)
-    lose.add_argument("--line", required=True)
-    lose.set_defaults(handler=command_lose_reset)
     args = parser.parse_args()
     args.handler(args)
 

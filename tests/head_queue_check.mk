@@ -30,9 +30,9 @@ head-queue-check: $(HEAD_QUEUE_DIR)/revision/sim/Vkerry_ce_tb $(HEAD_QUEUE_DIR)/
 	$(call head_queue_runs,revision,$(GRADE_DESIGN))
 	$(call head_queue_runs,eco_revision,$(ECO_SOURCES))
 
-$(HEAD_QUEUE_DIR)/mutant/src/design.json: $(GRADE_DESIGN) tests/head_queue_check.py tests/head_queue_check.mk
+$(HEAD_QUEUE_DIR)/mutant/src/design.json: $(GRADE_DESIGN) scripts/design_copy.py tests/head_queue_check.mk
 	rm -rf $(@D)
-	python3 tests/head_queue_check.py mutate $(GRADE_DESIGN) $(@D) --file $(HEAD_QUEUE_MUTANT_FILE) \
+	python3 scripts/design_copy.py $(GRADE_DESIGN) $(@D) --file $(HEAD_QUEUE_MUTANT_FILE) \
 	  --line "$(HEAD_QUEUE_MUTANT_LINE)" --new "$(HEAD_QUEUE_MUTANT_NEW)"
 
 $(HEAD_QUEUE_DIR)/mutant/sim/Vkerry_ce_tb: $(HEAD_QUEUE_DIR)/mutant/src/design.json $(HEAD_QUEUE_SOURCES)

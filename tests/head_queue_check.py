@@ -6,10 +6,6 @@
       once per run of DESIGN's bench; every run must end with BENCH PASS and
       with the check's HEAD QUEUE line showing no errors, and the runs together
       must drain entries, else the check fails
-  head_queue_check.py mutate DESIGN OUT --file NAME --line TEXT --new TEXT
-      copy DESIGN's RTL to OUT with the one line TEXT of file NAME replaced by
-      the new text, and write OUT/design.json naming the copies, for the run
-      that must fail on a design that drains out of order
 """
 import argparse
 import concurrent.futures
@@ -78,34 +74,6 @@ def command_run(args):
           f"worst wait {worst} drains of other entries (bound {bound})")
 
 
-def command_mutate(args):
-    data = json.loads(pathlib.Path(args.design).read_text())
-    out = pathlib.Path(args.out)
-    (out / "rtl").mkdir(parents=True, exist_ok=True)
-    files = []
-    edited = 0
-    for name in data["files"]:
-        source = pathlib.Path(name)
-        target = out / "rtl" / source.name
-        text = source.read_text()
-        if source.name == args.file:
-            lines = text.splitlines(keepends=True)
-            matches = [i for i, line in enumerate(lines) if line.strip() == args.line]
-            if len(matches) != 1:
-                sys.exit(f"head queue check: {name} holds the line '{args.line}' {len(matches)} times, not once")
-            indent = lines[matches[0]][:len(lines[matches[0]]) - len(lines[matches[0]].lstrip())]
-            lines[matches[0]] = f"{indent}{args.new}\n"
-            text = "".join(lines)
-            edited += 1
-        target.write_text(text)
-        files.append(str(target))
-    if edited != 1:
-        sys.exit(f"head queue check: {args.design} names no file {args.file}")
-    data["files"] = files
-    (out / "design.json").write_text(json.dumps(data, indent=2) + "\n")
-    print(f"head queue check: {args.file} with '{args.new}' in {out}")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -115,13 +83,6 @@ def main():
     run.add_argument("--out", required=True)
     run.add_argument("--jobs", type=int, default=4)
     run.set_defaults(handler=command_run)
-    mutate = commands.add_parser("mutate")
-    mutate.add_argument("design")
-    mutate.add_argument("out")
-    mutate.add_argument("--file", required=True)
-    mutate.add_argument("--line", required=True)
-    mutate.add_argument("--new", required=True)
-    mutate.set_defaults(handler=command_mutate)
     args = parser.parse_args()
     args.handler(args)
 

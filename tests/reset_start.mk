@@ -32,9 +32,9 @@ reset-starts: $(RESET_START_DIR)/revision/sim/Vkerry_ce_tb $(RESET_START_DIR)/ec
 	$(call reset_start_runs,revision,$(GRADE_DESIGN))
 	$(call reset_start_runs,eco_revision,$(ECO_SOURCES))
 
-$(RESET_START_DIR)/lost_reset/src/design.json: $(GRADE_DESIGN) scripts/reset_starts.py tests/reset_start.mk
+$(RESET_START_DIR)/lost_reset/src/design.json: $(GRADE_DESIGN) scripts/design_copy.py tests/reset_start.mk
 	rm -rf $(@D)
-	python3 scripts/reset_starts.py lose-reset $(GRADE_DESIGN) $(@D) --file $(RESET_START_LOST_FILE) --line "$(RESET_START_LOST_LINE)"
+	python3 scripts/design_copy.py $(GRADE_DESIGN) $(@D) --file $(RESET_START_LOST_FILE) --line "$(RESET_START_LOST_LINE)"
 
 $(RESET_START_DIR)/lost_reset/sim/Vkerry_ce_tb: $(RESET_START_DIR)/lost_reset/src/design.json $(RESET_START_SOURCES)
 	@mkdir -p $(@D)
