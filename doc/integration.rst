@@ -1773,6 +1773,14 @@ start layout, such as ``make start-place`` or ``make start-check_floorplan``.
    * - ``make reset-starts-test``
      - the same runs on a copy of the RTL without the reset of the packer's
        ``occupancy``, which must fail
+   * - ``make head-queue-check``
+     - every testbench run on the grade's RTL and its ECO revision with
+       ``tests/head_queue_check.sv`` bound into the head unit, which judges
+       every drain of the head write queues against round-robin order
+       (Kerry-CE Specification, Head write queue)
+   * - ``make head-queue-check-test``
+     - the same check on a copy of the RTL whose pointer stays on the drained
+       entry instead of moving past it, which must fail
    * - ``make eco-unequal GRADE=spare``
      - the sign-off command's equivalence check of the ECO's netlist against
        the unpatched RTL's synthesis, which must fail
@@ -1811,12 +1819,16 @@ the cores of the sign-off command, and ``SIGNOFF_FLAGS=--record`` renews
   and both low-power revisions, built so that a reset low from time zero
   acts, and on the low-power RTL with one register's reset taken out, which
   must fail (``make reset-starts``, ``make reset-starts-test``),
+- the head write queues' drain order on every testbench run of both
+  115 MHz and both low-power revisions, and on a copy of the 115 MHz RTL
+  that drains out of order, which must fail (``make head-queue-check``,
+  ``make head-queue-check-test``),
 - the equivalence proof of the placed start netlist against the start RTL.
 
 First the grades' source copies are made, one grade after another; then eight
 parts run side by side: the 115 MHz base function checks, its ECO revision's
 function checks and early check followed by both revisions' runs from random
-starts, the 115 MHz layout steps in the order above, the low-power revisions'
+starts and drain order checks, the 115 MHz layout steps in the order above, the low-power revisions'
 mutant checks, and one part for each other grade. Each part runs its steps one after
 another and writes folders that no other part writes (each grade has its
 build folder, each sign-off run its own output folder); if a part fails,
@@ -1840,6 +1852,10 @@ make waits for the others and ``make ci`` fails.
    * - the landing check of release 1.0.1, without the 125 MHz testbench
      - 13 min 22 s
      -
+   * - ``.ci/run`` from a clean clone of commit 50cdb77, empty HOME, eight
+       parts side by side, nothing else running
+     - 11 min 51 s
+     - R41
    * - ``.ci/run`` from a clean clone of commit c1b4560, empty HOME, eight
        parts side by side, nothing else running
      - 10 min 12 s

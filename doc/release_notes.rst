@@ -2,6 +2,64 @@
 Kerry-CE Release Notes
 ======================
 
+Release 1.5.1
+=============
+
+Release 1.5.1 adds a check to the landing check alone: RTL, testbench,
+constraints, flow and layouts are those of release 1.5, and run R40's
+verdicts stand.
+
+A one-line fault in the head unit passed every test of the landing check: the
+first drain's next pointer taken as ``(e + 0) % DEPTH`` in place of ``(e + 1)
+% DEPTH`` in ``rtl/kce_head.sv``, so that a bank's pointer stays on the entry
+that an edge with one drain took. It changes no symbol of a finished record,
+since every look-up sees T[h] exactly whichever entries have drained, and the
+testbench passes every run with it. It changes which entries stay in the
+queue to take merges, and so the holds: ``s_axis_tready`` differs first at
+core_clk cycle 799 of ``+test=workload``, the runs end up to 621 cycles
+apart, and in the two runs whose core resets cut records at fixed cycles,
+different beats leave before a cut (run R41). The testbench judges the data
+and the latency bounds, not the cycle of each hold, so it passes. At the
+ports the fault shows only in cycles that no requirement fixes, so the
+missing test is a check of the drain order itself.
+
+.. list-table:: Changes in release 1.5.1
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Change
+     - Record
+   * - drain order check
+     - ``tests/head_queue_check.sv``, bound into the head unit under the
+       unchanged testbench, judges every drain of every run against
+       round-robin order with a pointer of its own, and an entry's wait
+       against 11 drains of others; ``make head-queue-check`` runs it on a
+       grade's RTL and its ECO revision
+     - run R41
+   * - its failing case
+     - ``make head-queue-check-test`` runs it on a copy of the RTL with the
+       fault above, and must see it fail; it failed all twelve runs
+     - run R41
+   * - landing check
+     - the 115 MHz ECO part runs ``head-queue-check-test`` after the runs
+       from random starts, and the low-power part runs ``head-queue-check``
+     - run R41
+   * - specification
+     - Kerry-CE Specification, Head write queue, states the drain order, the
+       wait bound and the check
+     -
+   * - scripts
+     - ``scripts/design_copy.py`` makes the copy of the RTL with one line
+       changed for this check and for the lost-reset runs
+     -
+
+Listed: the check reads registers inside the head unit, so it runs on the
+RTL only, not on the netlists; the 125 MHz, compact and spare grades have the
+115 MHz head unit and are not run separately; every run reaches the wait
+bound of 11, which round-robin order allows. The landing check's time is in
+run R41's record.
+
 Release 1.5
 ===========
 

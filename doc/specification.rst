@@ -917,6 +917,22 @@ ends beyond the latency bound (Kerry-CE Design Review, DR-26). With 8 entries
 two testbench runs still missed the bound by one cycle, and 12 entries meet it
 in every run.
 
+Each bank drains its queue in round-robin order. An entry is drainable when it
+is valid and no lane of the group in S1 holds its hash in its bank. An edge
+that drains n entries of a bank (one or two) takes the first n drainable
+entries met going up from the bank's pointer, wrapping from entry 11 to entry
+0, and moves the pointer to the entry after the last one taken. An entry that
+stays drainable therefore waits through at most 11 drains of other entries of
+its bank. The order changes no symbol of a record that the block finishes,
+since every look-up sees T[h] exactly whichever entries have drained, but it
+decides which entries stay in the queue to take merges, and so the holds and
+the cycles in which ``s_axis_tready`` is high, and with them how much of a
+record has left when a core reset cuts it. A check bound into the head unit under the
+testbench (``tests/head_queue_check.sv``, ``make head-queue-check``) keeps a
+pointer of its own and judges every drain of every testbench run against this
+order; on the release testbench it found every one of 165,531 drains in order
+and a longest wait of 11 drains (run R41).
+
 Scrubber and stale entries
 --------------------------
 

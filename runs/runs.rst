@@ -11,7 +11,8 @@ R27 and R28 have one record, with R27's sign-off excerpts beside it, and so
 do R30 and its excerpts, and R31 and its excerpts; R29 has its own record.
 R32 has one record, R33 to R36 share one, R37 has one with its
 sign-off excerpts, and so does R38. R39 has one record, and R40 one with
-its sign-off excerpts.
+its sign-off excerpts. R41, a check of the head write queues' drain order
+on the RTL, built no layout and has one record.
 The clock check of the R11 layouts on corner parasitics, which changed no
 layout, has a record of its own.
 
@@ -424,6 +425,15 @@ layout, has a record of its own.
      - 0
      - 0 (main rules, ten levels)
      - base ECOs 3 to 4 cells added, 1 removed; DEF files in the run record
+   * - R41
+     - release 1.5.1: the head write queues' drain order check on the release 1.5 RTL (commit 50cdb77) and on a copy with the pointer fault
+     - simulation only; no layout
+     -
+     -
+     -
+     -
+     -
+     - 165,531 drains in order on the RTL; the fault failed all twelve runs
 
 .. list-table:: Testbench throughput and latency on the RTL
    :header-rows: 1

@@ -17,8 +17,15 @@ Release Notes.
 
 ## Status
 
-The current state is release 1.5, which mends the register port in every
-level: a write that the host shows only while `reg_rst_n` is low is never
+The current state is release 1.5.1, which adds to CI a check of the head
+write queues' drain order, bound into the head unit under the testbench:
+it judges every drain of every testbench run against round-robin order
+(Kerry-CE Specification, Head write queue) and fails on a one-line fault
+that keeps a bank's pointer on the drained entry, which passed every earlier
+test; that fault shows at the ports only in the cycles of the holds, and so in
+what a core reset cuts (run
+R41). RTL, testbench and layouts are release 1.5's, which mends the register
+port in every level: a write that the host shows only while `reg_rst_n` is low is never
 performed (Kerry-CE Release Notes, release 1.5). The ten layouts are the
 release 1.4 layouts with the mend brought in by an ECO on their routed
 databases; the start layouts rebuild to the release 1.4 DEF files. Run R40
@@ -27,8 +34,8 @@ die area at the compact pair), with own checks passed and hand-off sets
 written. Every earlier ECO script and patch still serves the new layouts. Releases
 1.4.1 and 1.4.2 corrected the documents and made CI hold
 every level to its constraints. CI passed from a clean clone with an empty
-HOME in 10 min 12 s (commit c1b4560, nothing else running; 13 min 18 s
-from commit b3b8ae6 beside two sign-off runs, R40). Open, one line each (causes in the Kerry-CE Release
+HOME in 11 min 51 s (commit 50cdb77, nothing else running, R41; 10 min 12 s
+at commit c1b4560 before the drain order check, R40). Open, one line each (causes in the Kerry-CE Release
 Notes):
 
 - latency goal of 13 cycles: 21 in the one-bank records of DR-24, pending at all ten levels
@@ -38,6 +45,7 @@ Notes):
 - gated registers take their reset in simulation only with an edge at time zero; opening the gates in reset is left to a later RTL revision (DR-40)
 - the power measures on the clock tree and on repair, taken back (runs R35, R36)
 - mutant survivors 4 and 113, which reach no port
+- the head write queues' drain order is checked on the RTL only, since the check reads registers inside the head unit (R41)
 - metal density, which the chip top fills and checks
 - the scrub bubble request of DR-30, kept by the frozen RTL
 - the 115 MHz grade's release 1.0 flow settings, kept to hold its layouts
@@ -108,7 +116,8 @@ low-power sources), the latency probe, synthesis and placement of every
 grade's start layout with their checks, the early sign-off of all ten levels
 (base levels on their placed DEF, ECO levels on their synthesized netlist),
 the low-power port-trace comparison, the runs from 40 random starts with
-their failing case and the equivalence proof. `make signoff` builds, judges
+their failing case, the head write queues' drain order with its failing
+case and the equivalence proof. `make signoff` builds, judges
 and hands off every level, `make drc-extra` runs the kit's extra DRC rules,
 and `GRADE=125`, `GRADE=compact`, `GRADE=spare` or `GRADE=lp` selects another
 pair of levels (Kerry-CE Integration Notes, Building).
