@@ -9,8 +9,8 @@ Release 1.5.1 adds a check to the landing check alone: RTL, testbench,
 constraints, flow and layouts are those of release 1.5, and run R40's
 verdicts stand.
 
-A one-line fault in the head unit passed every test of the landing check: the
-first drain's next pointer taken as ``(e + 0) % DEPTH`` in place of ``(e + 1)
+Every other test of the landing check passes on a one-line fault in the head
+unit: the first drain's next pointer taken as ``(e + 0) % DEPTH`` in place of ``(e + 1)
 % DEPTH`` in ``rtl/kce_head.sv``, so that a bank's pointer stays on the entry
 that an edge with one drain took. It changes no symbol of a finished record,
 since every look-up sees T[h] exactly whichever entries have drained, and the

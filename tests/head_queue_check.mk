@@ -1,9 +1,10 @@
 # Drain order of the head write queues: tests/head_queue_check.sv bound into
 # kce_head under the unchanged testbench judges every edge of every testbench
 # run against round-robin order (Kerry-CE Specification, Head write queue),
-# on the grade's RTL and on its ECO revision. The order shows in no output data, since every look-up
-# takes a queued entry's value from the queue, but it decides which entries stay
-# to take merges, and so the holds and s_axis_tready's cycles.
+# on the grade's RTL and on its ECO revision. The order changes no symbol of a
+# finished record, since every look-up takes a queued entry's value from the
+# queue, but it decides which entries stay to take merges, and so the holds,
+# s_axis_tready's cycles and what a core reset cuts.
 # head-queue-check-test builds a copy of the RTL whose pointer stays on the
 # drained entry instead of moving past it, and must see the check fail.
 HEAD_QUEUE_DIR ?= $(GRADE_DIR)/head_queue

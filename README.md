@@ -20,11 +20,10 @@ Release Notes.
 The current state is release 1.5.1, which adds to CI a check of the head
 write queues' drain order, bound into the head unit under the testbench:
 it judges every drain of every testbench run against round-robin order
-(Kerry-CE Specification, Head write queue) and fails on a one-line fault
-that keeps a bank's pointer on the drained entry, which passed every earlier
-test; that fault shows at the ports only in the cycles of the holds, and so in
-what a core reset cuts (run
-R41). RTL, testbench and layouts are release 1.5's, which mends the register
+(Kerry-CE Specification, Head write queue) and fails on a copy of the RTL
+whose pointer stays on the drained entry, a fault that every other test
+passes and that shows at the ports only in the cycles of the holds, and so
+in what a core reset cuts (run R41). RTL, testbench and layouts are release 1.5's, which mends the register
 port in every level: a write that the host shows only while `reg_rst_n` is low is never
 performed (Kerry-CE Release Notes, release 1.5). The ten layouts are the
 release 1.4 layouts with the mend brought in by an ECO on their routed
