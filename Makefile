@@ -13,10 +13,10 @@ SIGNOFF_FLAGS ?=
 
 # landing checks: function of both revisions of every grade, the latency probe with its
 # bounds on the beats in flight, the head write queues' drain order, flow through
-# placement, the early sign-off of all ten levels, equivalence. The parts write folders of their own (each grade has its build
-# folder, each sign-off run its --out), so they run side by side; each part runs its
-# steps one after another. The grades' source copies, which several parts read, are
-# made first.
+# placement, the early sign-off of all ten levels, equivalence. The parts write
+# folders of their own (each grade has its build folder, each sign-off run its
+# --out), so they run side by side; each part runs its steps one after another.
+# The grades' source copies, which several parts read, are made first.
 CI_PARTS := function ci-eco-function ci-layout ci-lp-mutants $(addprefix ci-grade-,$(filter-out $(GRADE),$(GRADES)))
 
 ci: ci-sources

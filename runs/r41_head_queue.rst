@@ -96,7 +96,7 @@ judges every rising edge: the entries that left must be the first drainable
 ones in round-robin order from its pointer (Kerry-CE Specification, Head
 write queue), no entry may wait through more than 11 drains of others, no
 hit entry may drain and no valid entry may change its index.
-``tests/head_queue_check.py`` runs every testbench run and fails on a run
+``scripts/head_queue_check.py`` runs every testbench run and fails on a run
 without BENCH PASS, without the check's closing line, or with an error, and
 when no run drained an entry.
 

@@ -8,7 +8,7 @@
 # head-queue-check-test builds a copy of the RTL whose pointer stays on the
 # drained entry instead of moving past it, and must see the check fail.
 HEAD_QUEUE_DIR ?= $(GRADE_DIR)/head_queue
-HEAD_QUEUE_SOURCES := tests/head_queue_check.sv tests/head_queue_check.mk tools/port_trace.mk $(PROBE_MODELS)
+HEAD_QUEUE_SOURCES := tests/head_queue_check.sv tests/head_queue_check.mk scripts/head_queue_check.py tools/port_trace.mk $(PROBE_MODELS)
 HEAD_QUEUE_MUTANT_FILE := kce_head.sv
 HEAD_QUEUE_MUTANT_LINE := first_next[b] = first_next[b] | ENTRY_BITS'((e + 1) % DEPTH);
 HEAD_QUEUE_MUTANT_NEW := first_next[b] = first_next[b] | ENTRY_BITS'((e + 0) % DEPTH);
@@ -24,7 +24,7 @@ $(HEAD_QUEUE_DIR)/eco_revision/sim/Vkerry_ce_tb: $(ECO_SOURCES) $(HEAD_QUEUE_SOU
 	$(call build_bench,$(ECO_SOURCES),$(@D),$(HEAD_QUEUE_DIR)/eco_revision/build.log,tests/head_queue_check.sv,)
 
 # $(call head_queue_runs,NAME,DESIGN): a fresh runs folder, then the runs
-head_queue_runs = rm -rf $(HEAD_QUEUE_DIR)/$(1)/runs && python3 tests/head_queue_check.py run \
+head_queue_runs = rm -rf $(HEAD_QUEUE_DIR)/$(1)/runs && python3 scripts/head_queue_check.py \
   $(HEAD_QUEUE_DIR)/$(1)/sim/Vkerry_ce_tb --design $(2) --out $(HEAD_QUEUE_DIR)/$(1)/runs --jobs 4
 
 head-queue-check: $(HEAD_QUEUE_DIR)/revision/sim/Vkerry_ce_tb $(HEAD_QUEUE_DIR)/eco_revision/sim/Vkerry_ce_tb

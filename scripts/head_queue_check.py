@@ -1,27 +1,24 @@
 #!/usr/bin/env python3
 """Drain order of the head write queues on every testbench run.
 
-  head_queue_check.py run BINARY --design DESIGN --out DIR [--jobs N]
-      run the testbench binary, built with tests/head_queue_check.sv bound in,
-      once per run of DESIGN's bench; every run must end with BENCH PASS and
-      with the check's HEAD QUEUE line showing no errors, and the runs together
-      must drain entries, else the check fails
+  head_queue_check.py BINARY --design DESIGN --out DIR [--jobs N]
+
+Runs the testbench binary, built with tests/head_queue_check.sv bound in, once
+per run of DESIGN's bench; every run must end with BENCH PASS and with the
+check's HEAD QUEUE line showing no errors, and the runs together must drain
+entries, else the check fails.
 """
 import argparse
 import concurrent.futures
-import json
 import pathlib
 import re
 import subprocess
 import sys
 
+from port_traces import runs
+
 LINE = re.compile(r"^HEAD QUEUE edges (\d+) drains (\d+) order_errors (\d+) other_errors (\d+) "
                   r"worst_wait (\d+) bound (\d+)$", re.M)
-
-
-def runs(design):
-    bench = json.loads(pathlib.Path(design).read_text())["bench"]
-    return [(plusargs.split()[0].removeprefix("+test="), plusargs) for plusargs in bench["plusargs"]]
 
 
 def run_one(binary, name, plusargs, out):
@@ -40,7 +37,7 @@ def run_one(binary, name, plusargs, out):
     }
 
 
-def command_run(args):
+def check(args):
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     failed = []
@@ -76,15 +73,11 @@ def command_run(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    commands = parser.add_subparsers(dest="command", required=True)
-    run = commands.add_parser("run")
-    run.add_argument("binary")
-    run.add_argument("--design", required=True)
-    run.add_argument("--out", required=True)
-    run.add_argument("--jobs", type=int, default=4)
-    run.set_defaults(handler=command_run)
-    args = parser.parse_args()
-    args.handler(args)
+    parser.add_argument("binary")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    check(parser.parse_args())
 
 
 if __name__ == "__main__":
